@@ -5,6 +5,48 @@ read_stage pdn
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Limit the density in the staging channels
+# Each staging macro has its 512 data pins on the edge that faces the channel to the first
+# context macro of its tier, and the register block's counters settle in the south one beside
+# the ring ports. At the placer's own density, global route of the clock tree stage overflowed
+# there by 1,995 of 2,294 units; a 40% limit over the channel cut that to 41 in a trial (run
+# record route-base). The blockage is partial, so the channel still holds cells, and it stays in
+# the database for the later placement steps.
+proc staging_channels {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set channels {}
+    foreach staging [$block getInsts] {
+        if {[[$staging getMaster] getName] ne "fakeram7_64x256"} continue
+        set box [$staging getBBox]
+        set north [expr {[$box yMin] > $middle}]
+        # The next macro east of the staging macro in the same tier
+        set next [$core xMax]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] || $inst eq $staging} continue
+            set other [$inst getBBox]
+            if {([$other yMin] > $middle) != $north} continue
+            if {[$other xMin] >= [$box xMax] && [$other xMin] < $next} {
+                set next [$other xMin]
+            }
+        }
+        lappend channels [list [$box xMax] [$box yMin] $next [$box yMax]]
+    }
+    return $channels
+}
+set staging_density 40
+foreach channel [staging_channels] {
+    lassign $channel x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setMaxDensity $staging_density
+    puts [format "USR place: staging channel %.1f %.1f %.1f %.1f um at %d%% density" \
+        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $staging_density]
+}
+if {[llength [staging_channels]] != 2} {
+    error "USR place: found [llength [staging_channels]] staging channels, not 2"
+}
+
 # Spread the cells
 global_placement -density 0.62
 

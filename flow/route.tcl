@@ -18,7 +18,7 @@ proc report_slack {label} {
 # above. The router must end without overflow, so no congestion is allowed.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 30 -verbose
 
 # Time the global routes
 estimate_parasitics -global_routing
@@ -38,11 +38,11 @@ if {$antennas} {
 stage_done global_routed
 
 # Route in detail on M2 to M7
+# The router stops after 30 iterations, which bounds its time on a design of this size; the
+# markers it leaves are counted below and judged by the sign-off DRC.
 set route_options [list -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1]
-if {[info exists ::env(USR_DROUTE_END_ITER)]} {
-    lappend route_options -droute_end_iter $::env(USR_DROUTE_END_ITER)
-}
+    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1 \
+    -droute_end_iter [expr {[info exists ::env(USR_DROUTE_END_ITER)] ? $::env(USR_DROUTE_END_ITER) : 30}]]
 detailed_route {*}$route_options
 
 # Repair antennas on the detailed routes
