@@ -5,23 +5,26 @@ read_stage pdn
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Limit the density in the staging channels
+# Limit the density at the staging channels
 # Each staging macro has its 512 data pins on the edge that faces the channel to the first
 # context macro of its tier, and the register block's counters settle in the south one beside
 # the ring ports. At the placer's own density, global route of the clock tree stage overflowed
-# there by 1,995 of 2,294 units; a 40% limit over the channel cut that to 41 in a trial (run
-# record route-base). The blockage is partial, so the channel still holds cells, and it stays in
-# the database for the later placement steps.
+# by 1,995 of 2,294 units over the channel and 40 um of the band beyond its mouth. A 40% limit
+# over that area cut the overflow there to 41 in a trial (run record route-base). The blockage
+# is partial, so the area still holds cells, and it stays in the database for later placement.
 proc staging_channels {} {
     set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set mouth [expr {round(40 * $dbu)}]
     set channels {}
     foreach staging [$block getInsts] {
         if {[[$staging getMaster] getName] ne "fakeram7_64x256"} continue
         set box [$staging getBBox]
         set north [expr {[$box yMin] > $middle}]
-        # The next macro east of the staging macro in the same tier
+
+        # Find the next macro east in the same tier
         set next [$core xMax]
         foreach inst [$block getInsts] {
             if {![[$inst getMaster] isBlock] || $inst eq $staging} continue
@@ -31,7 +34,11 @@ proc staging_channels {} {
                 set next [$other xMin]
             }
         }
-        lappend channels [list [$box xMax] [$box yMin] $next [$box yMax]]
+        if {$north} {
+            lappend channels [list [$box xMax] [expr {[$box yMin] - $mouth}] $next [$box yMax]]
+        } else {
+            lappend channels [list [$box xMax] [$box yMin] $next [expr {[$box yMax] + $mouth}]]
+        }
     }
     return $channels
 }
