@@ -6,7 +6,7 @@ MUTANT_THREADS ?= 12
 SIGNOFF ?= signoff
 PYTHON  ?= python3
 
-.PHONY: all cases cases-check bench bench-all mutants model ci signoff views clean
+.PHONY: all cases cases-check bench bench-all mutants model ci signoff signoff-checks-% views clean
 
 all: bench-all
 
@@ -54,13 +54,30 @@ views: flow-views-$(REV)
 # revision through global placement with its constraint and target checks
 ci:
 	$(MAKE) cases-check
-	$(SIGNOFF) run signoff/usr.toml -D rev=base -j $(MUTANT_THREADS) --only lock,design,bench,mutants --out build/signoff/ci-base
-	$(SIGNOFF) run signoff/usr.toml -D rev=fcs -j $(MUTANT_THREADS) --only lock,design,bench,mutants --out build/signoff/ci-fcs
+	$(SIGNOFF) run signoff/usr.toml -D rev=base -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-base
+	$(SIGNOFF) run signoff/usr.toml -D rev=fcs -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-fcs
 	$(MAKE) xcheck REV=base
 	$(MAKE) xcheck REV=fcs
 	$(MAKE) flow-ci FLOW_THREADS=8
 	$(MAKE) flow-check-base FLOW_THREADS=8
 	$(SIGNOFF) run signoff/usr.toml -D rev=base -j $(THREADS) --early build/base/placed.odb
+
+# Full sign-off: both revisions from synthesis to GDS and views, the project's own layout
+# checks, and the sign-off command on each
+SIGNOFF_REVS = base fcs
+
+signoff:
+	$(foreach rev,$(SIGNOFF_REVS),$(MAKE) flow-views-$(rev) FLOW_THREADS=$(THREADS) &&) true
+	$(MAKE) flow-outline
+	$(foreach rev,$(SIGNOFF_REVS),$(MAKE) signoff-checks-$(rev) &&) true
+	$(foreach rev,$(SIGNOFF_REVS),$(SIGNOFF) run signoff/usr.toml -D rev=$(rev) -j $(THREADS) --out build/signoff/usr-$(rev);) true
+
+# Own checks of one routed revision: targets, port register skew, scan shift, four-state
+signoff-checks-%:
+	$(MAKE) flow-check-$* FLOW_THREADS=$(THREADS)
+	$(MAKE) flow-skew-final-$* FLOW_THREADS=$(THREADS)
+	$(MAKE) scan-sim REV=$*
+	$(MAKE) xcheck REV=$*
 
 clean:
 	rm -rf build/$(REV)
