@@ -225,7 +225,11 @@ report_slack "setup repaired"
 # The 10 ps margin covers the hold that flat timing at the top loses against this block alone.
 # Setup misses are allowed, because the RTL's deep paths share pins with short paths into the
 # SRAM inputs, and each fakeram input needs up to five hold buffers there.
+# The scan controls are freed for this repair, so that the shift paths, which mission mode holds
+# off by case analysis, get their hold buffers too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_slack "hold repaired"
 report_macro_hold "hold repaired"
 

@@ -225,6 +225,35 @@ foreach fifo $fifos {
     set fifo_x [expr {$fifo_x + $fifo_width + $fifo_gap}]
 }
 
+# Take the macros of the base revision
+# The final revision copies every macro's place and orientation from the base's floorplan, so the
+# two share one outline whatever this script computes. The FCS context slice stands where the base
+# keeps its reserved banks.
+proc open_base {} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db [file join [file dirname $::build] base floorplan.odb]
+    return [[$db getChip] getBlock]
+}
+if {$rev ne "base"} {
+    set base [open_base]
+    if {[[$base getDieArea] ll] ne [[$block getDieArea] ll] || [[$base getDieArea] ur] ne [[$block getDieArea] ur]} {
+        error "USR floorplan: die area differs from the base revision's"
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [string map {u_group_f.bank reserved_bank} [$inst getName]]
+        set source [$base findInst $name]
+        if {$source eq "NULL"} {
+            error "USR floorplan: [$inst getName] has no macro $name in the base revision"
+        }
+        $inst setPlacementStatus PLACED
+        $inst setOrient [$source getOrient]
+        $inst setLocation {*}[$source getLocation]
+        $inst setPlacementStatus FIRM
+    }
+    puts "USR floorplan: macros copied from the base revision"
+}
+
 # Cut rows and insert taps
 # A halo of 2 um keeps cells off every macro edge and leaves the pins, which sit on every M4
 # track, room to climb to M5.
@@ -300,6 +329,29 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getName] ni $placed} {
         error "USR floorplan: port [$bterm getName] has no edge"
     }
+}
+
+# Take the pins of the base revision
+if {$rev ne "base"} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set source [$base findBTerm [$bterm getName]]
+        if {$source eq "NULL"} {
+            error "USR floorplan: port [$bterm getName] is not in the base revision"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        foreach source_pin [$source getBPins] {
+            set bpin [odb::dbBPin_create $bterm]
+            foreach box [$source_pin getBoxes] {
+                set layer [$tech findLayer [[$box getTechLayer] getName]]
+                odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+            $bpin setPlacementStatus FIRM
+        }
+    }
+    puts "USR floorplan: pins copied from the base revision"
 }
 
 stage_done floorplan

@@ -31,7 +31,7 @@ flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_env,$(1)) bash -o p
 FLOW_CONSTRAINTS = $(FLOW_ROOT)/constraints/usr_func.sdc $(FLOW_ROOT)/flow/setup.tcl
 
 .PHONY: flow-synth-% flow-floorplan-% flow-scan-% flow-pdn-% flow-global-% flow-place-% flow-route-% flow-check-% flow-ci flow-outline \
-	flow-cts-% flow-routed-% flow-final-% flow-gds-% flow-views-% flow-skew-%
+	flow-cts-% flow-routed-% flow-final-% flow-gds-% flow-views-% flow-skew-% flow-skew-final-%
 .NOTINTERMEDIATE: $(FLOW_BUILD)/%/synth.v $(FLOW_BUILD)/%/floorplan.odb $(FLOW_BUILD)/%/scan.odb \
 	$(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/global.odb $(FLOW_BUILD)/%/placed.odb \
 	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds
@@ -43,8 +43,12 @@ $(FLOW_BUILD)/%/synth.v: $(USR_RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROO
 	cp $(FLOW_BUILD)/$*/orfs/results/asap7/usr/$*/1_2_yosys.v $@
 
 # Own stages
-$(FLOW_BUILD)/%/floorplan.odb: $(FLOW_BUILD)/%/synth.v $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_CONSTRAINTS)
-	$(call flow_stage,$*,floorplan)
+# The final revision takes its macros and pins from the base revision's floorplan.
+$(FLOW_BUILD)/base/floorplan.odb: $(FLOW_BUILD)/base/synth.v $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_CONSTRAINTS)
+	$(call flow_stage,base,floorplan)
+
+$(FLOW_BUILD)/fcs/floorplan.odb: $(FLOW_BUILD)/fcs/synth.v $(FLOW_BUILD)/base/floorplan.odb $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_CONSTRAINTS)
+	$(call flow_stage,fcs,floorplan)
 
 $(FLOW_BUILD)/%/scan.odb: $(FLOW_BUILD)/%/floorplan.odb $(FLOW_ROOT)/flow/scan.tcl
 	$(call flow_stage,$*,scan)
@@ -112,6 +116,10 @@ flow-gds-%: $(FLOW_BUILD)/%/final.gds ;
 # Clock arrival at the port registers of the clock tree stage
 flow-skew-%: $(FLOW_BUILD)/%/cts.odb
 	$(call flow_stage,$*,port_skew)
+
+# Clock arrival at the port registers of the routed design, with its extracted parasitics
+flow-skew-final-%: $(FLOW_BUILD)/%/final.odb
+	USR_SKEW_STAGE=final $(call flow_stage,$*,port_skew)
 
 # Target checks
 # Global route for congestion

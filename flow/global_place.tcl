@@ -11,7 +11,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # the ring ports. At the placer's own density, global route of the clock tree stage overflowed
 # by 1,995 of 2,294 units over the channel and 40 um of the band beyond its mouth. A 40% limit
 # over that area cut the overflow there to 41 in a trial (run record route-base). The blockage
-# is partial, so the area still holds cells, and it stays in the database for later placement.
+# is partial, so the area still holds cells.
 proc staging_channels {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -56,6 +56,13 @@ if {[llength [staging_channels]] != 2} {
 
 # Spread the cells
 global_placement -density 0.62
+
+# Remove the density limits
+# The detailed placer treats any placement blockage as a full one, and failed on 22 cells left
+# in the middle of the channels.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Collect the scan cells by clock
 # A synchronizer first stage travels with its second stage right behind it, so that it feeds
