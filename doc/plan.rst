@@ -418,6 +418,17 @@ Each region has an area budget of 70% of its rows, which leaves room for
 repair, the clock tree and routing. The placement record reports the density
 of each region against it.
 
+The staging channels need a lower density. Each staging macro has 512 data pins
+on its east edge, and the register block's counters settle beside the south
+one, near the ring pins. Global placement therefore holds the channel between
+each staging macro and the first context macro, and 40 um of the band beyond
+its mouth, to 40% density. At the placer's own density the earlier netlist's
+global route overflowed there by 1,995 of its 2,294 units.
+
+The final revision takes the place and orientation of every macro and the
+shapes of every pin from the base revision's floorplan database. Its FCS
+context slice stands where the base keeps its reserved banks.
+
 Pins are placed by interface: ``dl_*`` on the west edge and ``pb_*`` on the east
 edge on M4, and the ring, clock, reset and scan pins on the south edge on M5.
 Signal routing uses M2 to M7. The power grid uses M1 and M2 rails, M5 and M6
