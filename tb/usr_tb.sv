@@ -236,6 +236,14 @@ module usr_tb;
   int initial_credit_run;
   bit ready_seen;
 
+  // Count the reset edges at power-up
+  // The registers reset synchronously, so the link outputs keep their power-up values until the
+  // first edge has asserted the synchronizer and the second has cleared them.
+  int reset_edges = 0;
+  always @(posedge core_clk)
+    if (!core_rst_n && reset_edges < 2)
+      reset_edges <= reset_edges + 1;
+
   always @(posedge core_clk) begin
     logic [55:0] fields;
     bit send;
@@ -245,7 +253,7 @@ module usr_tb;
 
     // Account the credits
     if (!dl_ready) begin
-      if (dl_credit)
+      if (dl_credit && reset_edges == 2)
         fail("dl_credit while dl_ready is low");
       credits = 0;
       credits_total = 0;
