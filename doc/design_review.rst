@@ -35,7 +35,8 @@ First review
      - A queue entry is written to its macro only when no grant of its flow is
        in flight or being read, so B finds A's copy in the queue.
      - Context pipeline model; ``back_to_back`` run (A, one grant of another
-       flow, then B, also in one bank); ``bank_stress`` run.
+       flow, then B, also in one bank, and B with a sequence gap or a pointer
+       mismatch); ``bank_stress`` run.
    * - DR-3
      - Back-to-back grants B and C of flow f. C enters the walker while B's
        packer and FCS state do not exist yet.
@@ -69,8 +70,8 @@ First review
      - Bank by flow bits [1:0], read skipping, replacement in the queues.
        Full rate is claimed for grants of two beats or more, and for one-beat
        grants in different banks.
-     - ``bank_stress`` run prints the stall cycles of both
-       patterns.
+     - ``bank_stress`` run prints the stall cycles of both patterns and of
+       10,000 one-beat grants whose bank changes at every grant.
    * - DR-8
      - A core reset alone leaves frames open at the packet buffer.
      - serious

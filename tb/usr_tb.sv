@@ -230,6 +230,7 @@ module usr_tb;
   longint last_beat_cycle;
   longint last_progress;
   int last_sog_beat [FLOWS];
+  int segments_sent [FLOWS];
   bit hold_active;
   int hold_flow;
   longint ready_rise_cycle;
@@ -307,8 +308,10 @@ module usr_tb;
         dl_chan <= fields[15:10];
         dl_sid <= fields[29:16];
         dl_flow <= fields[39:30];
-        if (fields[0])
+        if (fields[0]) begin
           last_sog_beat[fields[39:30]] = int'(beats_sent);
+          segments_sent[fields[39:30]]++;
+        end
         credits--;
         beats_sent++;
         sender_index++;
@@ -375,6 +378,7 @@ module usr_tb;
   bit quiet_check;
   bit in_core_reset;
   longint out_beats;
+  int chunks_seen [FLOWS];
 
   task automatic frame_start(input int flow);
     frame_open[flow] = 1'b1;
@@ -469,9 +473,15 @@ module usr_tb;
     if (ones != 0 && ones != high - low + 1)
       fail($sformatf("pb_tkeep %08h is not contiguous", pb_tkeep));
 
-    // Keep chunks of one flow together
+    // Keep chunks of one flow together, at most one per segment or set-up
     if (chunk_open && flow != chunk_flow)
       fail($sformatf("flow %0d beat inside a chunk of flow %0d", flow, chunk_flow));
+    if (pb_tlast) begin
+      chunks_seen[flow]++;
+      if (chunks_seen[flow] > segments_sent[flow])
+        fail($sformatf("flow %0d: chunk %0d ends after only %0d segments and set-ups", flow, chunks_seen[flow],
+                       segments_sent[flow]));
+    end
     chunk_open = !pb_tlast;
     chunk_flow = flow;
     if (!FINAL && fcs_error)
@@ -951,8 +961,11 @@ module usr_tb;
       @(posedge core_clk);
 
     // Drop the first phase
-    for (int f = 0; f < FLOWS; f++)
+    for (int f = 0; f < FLOWS; f++) begin
       frame_open[f] = 1'b0;
+      chunks_seen[f] = 0;
+      segments_sent[f] = 0;
+    end
     open_frames = 0;
     chunk_open = 1'b0;
     matched_frames = 0;
@@ -1010,6 +1023,7 @@ module usr_tb;
             @(posedge core_clk);
           hold_flow = int'(fields[9:0]);
           hold_active = 1'b1;
+          segments_sent[fields[9:0]]++;
           fork
             automatic int setup_flow = int'(fields[9:0]);
             automatic int setup_sid = int'(fields[23:10]);
@@ -1178,6 +1192,8 @@ module usr_tb;
       frame_position[f] = 0;
       frame_wrong[f] = 1'b0;
       last_sog_beat[f] = -1;
+      segments_sent[f] = 0;
+      chunks_seen[f] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin

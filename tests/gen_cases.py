@@ -326,6 +326,17 @@ def sized_frames(sizes, fc_type=0, ehdr=0):
     return source
 
 
+def header_only_pairs():
+    state = {"index": 0}
+
+    def source(rng):
+        state["index"] += 1
+        if state["index"] % 2:
+            return mac_frame(rng, 32, 3, 26)
+        return mac_frame(rng, 56, 0, 0)
+    return source
+
+
 def random_frames(low, high, short_share=0.0):
     def source(rng):
         if rng.random() < short_share:
@@ -563,6 +574,15 @@ def run_back_to_back(directory):
         run.grant(72, 200, [208], seq_skip=5)
         run.grant(72, 200, None)
 
+    # Sequence gaps and pointer mismatches in the grant after the spacing of
+    # DR-2, found against the write-back of the flow's previous grant
+    for step in range(90):
+        options = ({}, {"seq_skip": rng.randrange(1, 8192)}, {"pointer_shift": rng.randrange(1, 40)})[step % 3]
+        run.grant(80, rng.randrange(40, 120), None, source=source)
+        other_grants(run, [81 + 4 * (step % 2)], 1, source)
+        run.grant(80, rng.randrange(40, 120), None, source=source, **options)
+    run.idle(20)
+
     # End segments at every byte of the last beat, one-beat chunks of one flow
     long_frames = random_frames(300, 600)
     for tail in range(1, 33):
@@ -573,7 +593,7 @@ def run_back_to_back(directory):
 
 
 def run_bank_stress(directory):
-    run = Run("bank_stress", 15, "one-beat grants of mixed flows and two-beat grants in one bank")
+    run = Run("bank_stress", 15, "one-beat grants of mixed flows and of changing banks, two-beat grants in one bank")
     rng = run.rng
     run.ready(READY_HIGH)
     source = random_frames(32, 200)
@@ -588,6 +608,18 @@ def run_bank_stress(directory):
     for _ in range(600):
         run.grant(rng.choice(bank), 56, [64], source=source)
     run.action(STALL_STOP, 1, "stall_cycles_same_bank")
+    run.drain()
+
+    # Check full rate over a long run of one-beat grants whose bank changes
+    # at every grant, in a random order
+    groups = [[4 * index + bank for index in rng.sample(range(256), 4)] for bank in range(4)]
+    long_frames = random_frames(150, 900)
+    bank = 0
+    run.action(STALL_START, 0, "stall_cycles_bank_change")
+    for _ in range(10000):
+        bank = (bank + rng.randrange(1, 4)) % 4
+        run.grant(rng.choice(groups[bank]), 24, [32], source=long_frames)
+    run.action(STALL_STOP, 1, "stall_cycles_bank_change")
     run.write(directory)
 
 
@@ -600,6 +632,39 @@ def run_two_beat(directory):
     for _ in range(1200):
         run.grant(rng.choice(flows), 56, [64], source=sized_frames([33, 79]))
     run.action(STALL_STOP, 1, "stall_cycles_two_beat_56")
+    run.drain()
+
+    # Cut every segment inside a header whose LEN has arrived, and finish it
+    # in the same flow's next grant
+    run.action(STALL_START, 0, "stall_cycles_cut_header")
+    for flow, ehdr, cut in ((40, 0, 4), (41, 8, 9), (42, 0, 5)):
+        stream = run.stream(flow, sized_frames([56], ehdr=ehdr))
+        stream.push(mac_frame(rng, 56 - cut, 0, ehdr))
+        for _ in range(250):
+            run.grant(flow, 56, [64])
+    run.action(STALL_STOP, 1, "stall_cycles_cut_header")
+    run.drain()
+
+    # Start a PDU in a grant's last beat, with the next frame's PDU in the
+    # following grant's first beat
+    run.action(STALL_START, 0, "stall_cycles_pdu_boundary")
+    for flow in (43, 44):
+        stream = run.stream(flow, sized_frames([34, 78], ehdr=10))
+        stream.push(mac_frame(rng, 26, 3, 0))
+        for _ in range(300):
+            run.grant(flow, 56, [64])
+    run.action(STALL_STOP, 1, "stall_cycles_pdu_boundary")
+    run.drain()
+
+    # Pair header-only frames of 32 bytes with packets whose PDU starts in
+    # the beat where the header-only frame ends
+    run.action(STALL_START, 0, "stall_cycles_header_only")
+    for flow in (45, 46):
+        stream = run.stream(flow, header_only_pairs())
+        stream.push(mac_frame(rng, 92, 3, 0))
+        for _ in range(150):
+            run.grant(flow, 88, [96])
+    run.action(STALL_STOP, 1, "stall_cycles_header_only")
     run.write(directory)
 
 
