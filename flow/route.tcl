@@ -1,4 +1,4 @@
-# USR routing and fill
+# USR global routing
 
 source [file dirname [info script]]/setup.tcl
 read_built_stage cts
@@ -15,9 +15,11 @@ proc report_slack {label} {
 
 # Route globally on M2 to M7
 # M7 is the top signal layer, and M8 and M9 carry only the supply straps. Clocks keep to M4 and
-# above. The router must end without overflow, so no congestion is allowed.
+# above. The router must end without overflow, so no congestion is allowed. At an adjustment of
+# 0.25 the base revision kept 253 units of overflow on M4 to M7 after 30 extra iterations, at 36%
+# usage, and the router asked for 0.18.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.18
 global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 30 -verbose
 
 # Time the global routes
@@ -36,45 +38,3 @@ if {$antennas} {
     check_placement -verbose
 }
 stage_done global_routed
-
-# Route in detail on M2 to M7
-# The router stops after 30 iterations, which bounds its time on a design of this size; the
-# markers it leaves are counted below and judged by the sign-off DRC.
-set route_options [list -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1 \
-    -droute_end_iter [expr {[info exists ::env(USR_DROUTE_END_ITER)] ? $::env(USR_DROUTE_END_ITER) : 30}]]
-detailed_route {*}$route_options
-
-# Repair antennas on the detailed routes
-set antennas [check_antennas -report_file $reports/route_antennas.rpt]
-puts "USR route: $antennas antenna violations after detailed route"
-if {$antennas} {
-    repair_antennas -jumper_only -iterations 3
-    detailed_route {*}$route_options
-}
-
-# Count the router's markers
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-    set file [open $reports/route_drc.rpt]
-    foreach line [split [read $file] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $file
-}
-puts "USR route: $markers router markers left"
-
-# Fill every row
-# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-# Each threshold voltage needs fillers of its own, or the filler placement stops with DPL-0050.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-# Save the routes before any extraction
-stage_done route
-write_def $build/route.def
-puts "USR route: wrote $build/route.def"
