@@ -99,7 +99,6 @@ module usr_walker (
     reg  [DEPTH-1:0] rd1_sel;
     reg  [DEPTH-1:0] em_sel;
     reg  [DEPTH-1:0] pre0_sel;
-    wire [DEPTH-1:0] pre1_sel = {pre0_sel[DEPTH-2:0], pre0_sel[DEPTH-1]};
     wire [DEPTH-1:0] rd_back_sel = {rd_sel[0], rd_sel[DEPTH-1:1]};
 
     wire             capture = s_pop && s_vld;
@@ -111,6 +110,7 @@ module usr_walker (
 
     wire         p1_fire = p1_has && cf_w_vld;
     wire [103:0] p1_ctx;
+    wire [9:0]   push_flow;
 
     assign cf_w_pop = p1_fire;
 
@@ -139,7 +139,7 @@ module usr_walker (
             // Fill the record at its lookup, and take later pushes of its flow
             usr_clock_gate u_record_gate (
                 .clk         (clk),
-                .enable      (fill || (wb_w_vld && !q_wait[slot] && info[6] && (info[21:12] == wb_w_flow))),
+                .enable      (fill || (wb_w_vld && !q_wait[slot] && info[6] && (info[21:12] == push_flow))),
                 .test_enable (scan_mode),
                 .gated_clk   (record_clk)
             );
@@ -154,16 +154,16 @@ module usr_walker (
         end
     endgenerate
 
-    // Keep a copy of the head, next and table selects per quarter beat, in its
-    // own hierarchy so synthesis keeps the copies apart and each drives 64 bits.
-    wire [4*DEPTH-1:0] head_copy;
-    wire [4*DEPTH-1:0] next_copy;
-    wire [4*DEPTH-1:0] table_copy;
+    // Keep a copy of the head, next and table selects per eighth of a beat, in
+    // its own hierarchy so synthesis keeps the copies apart and each drives 32 bits.
+    wire [8*DEPTH-1:0] head_copy;
+    wire [8*DEPTH-1:0] next_copy;
+    wire [8*DEPTH-1:0] table_copy;
     wire [DEPTH-1:0]   rd_next;
     wire [DEPTH-1:0]   pre_next;
-    genvar quarter;
+    genvar eighth;
     generate
-        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_copy
+        for (eighth = 0; eighth < 8; eighth = eighth + 1) begin : g_copy
             usr_walker_select #(
                 .WIDTH (DEPTH)
             ) u_head (
@@ -171,7 +171,7 @@ module usr_walker (
                 .rst         (rst),
                 .reset_value (5'b00001),
                 .d           (rd_next),
-                .q           (head_copy[quarter*DEPTH +: DEPTH])
+                .q           (head_copy[eighth*DEPTH +: DEPTH])
             );
 
             usr_walker_select #(
@@ -181,7 +181,7 @@ module usr_walker (
                 .rst         (rst),
                 .reset_value (5'b00010),
                 .d           ({rd_next[DEPTH-2:0], rd_next[DEPTH-1]}),
-                .q           (next_copy[quarter*DEPTH +: DEPTH])
+                .q           (next_copy[eighth*DEPTH +: DEPTH])
             );
 
             usr_walker_select #(
@@ -191,16 +191,76 @@ module usr_walker (
                 .rst         (rst),
                 .reset_value (5'b00001),
                 .d           (pre_next),
-                .q           (table_copy[quarter*DEPTH +: DEPTH])
+                .q           (table_copy[eighth*DEPTH +: DEPTH])
             );
         end
     endgenerate
+
+    // Copy the head and next selects for the segment fields and each half of
+    // the records, because one register would drive over 300 gates.
+    wire [3*DEPTH-1:0] head_field_copy;
+    wire [3*DEPTH-1:0] next_field_copy;
+    genvar field;
+    generate
+        for (field = 0; field < 3; field = field + 1) begin : g_field
+            usr_walker_select #(
+                .WIDTH (DEPTH)
+            ) u_head (
+                .clk         (clk),
+                .rst         (rst),
+                .reset_value (5'b00001),
+                .d           (rd_next),
+                .q           (head_field_copy[field*DEPTH +: DEPTH])
+            );
+
+            usr_walker_select #(
+                .WIDTH (DEPTH)
+            ) u_next (
+                .clk         (clk),
+                .rst         (rst),
+                .reset_value (5'b00010),
+                .d           ({rd_next[DEPTH-2:0], rd_next[DEPTH-1]}),
+                .q           (next_field_copy[field*DEPTH +: DEPTH])
+            );
+        end
+    endgenerate
+
+    // Copy the table's select for the bytes of the next beat, and for the
+    // widths once per eight table positions
+    wire [4*DEPTH-1:0] table_info_sel;
+    wire [DEPTH-1:0]   table_next_sel;
+    genvar             group_copy;
+    generate
+        for (group_copy = 0; group_copy < 4; group_copy = group_copy + 1) begin : g_table_info
+            usr_walker_select #(
+                .WIDTH (DEPTH)
+            ) u_table_info (
+                .clk         (clk),
+                .rst         (rst),
+                .reset_value (5'b00001),
+                .d           (pre_next),
+                .q           (table_info_sel[group_copy*DEPTH +: DEPTH])
+            );
+        end
+    endgenerate
+
+    usr_walker_select #(
+        .WIDTH (DEPTH)
+    ) u_table_next (
+        .clk         (clk),
+        .rst         (rst),
+        .reset_value (5'b00010),
+        .d           ({pre_next[DEPTH-2:0], pre_next[DEPTH-1]}),
+        .q           (table_next_sel)
+    );
 
     // Read the head, the beat behind it and the table's beats
     reg  [255:0] data0;
     reg  [255:0] data1;
     reg  [63:0]  info0;
     reg  [63:0]  info1;
+    reg  [26:0]  head_fields;
+    reg  [11:0]  next_fields;
     reg  [103:0] ctx0;
     reg  [103:0] ctx1;
     reg  [DEPTH-1:0] table_ok_sel;
@@ -210,9 +270,14 @@ module usr_walker (
     wire             refresh = !table_match || !table_full;
     reg  [255:0] pre_data0;
     reg  [23:0]  pre_data1;
-    reg  [7:0]   pre_info0;
-    reg  [7:0]   pre_info1;
+    reg  [31:0]  pre_info0;
+    reg  [31:0]  pre_info1;
+    integer      table_group;
     integer      pick_index;
+    integer      part;
+    reg  [255:0] head_mask;
+    reg  [255:0] next_mask;
+    reg  [255:0] table_mask;
     always @(*) begin
         data0     = 256'd0;
         data1     = 256'd0;
@@ -222,23 +287,34 @@ module usr_walker (
         ctx1      = 104'd0;
         pre_data0 = 256'd0;
         pre_data1 = 24'd0;
-        pre_info0 = 8'd0;
-        pre_info1 = 8'd0;
+        pre_info0 = 32'd0;
+        pre_info1 = 32'd0;
+        head_mask  = 256'd0;
+        next_mask  = 256'd0;
+        table_mask = 256'd0;
         for (pick_index = 0; pick_index < DEPTH; pick_index = pick_index + 1) begin
-            data0     = data0 | (slot_data[pick_index*256 +: 256] & {{64{head_copy[3*DEPTH+pick_index]}}, {64{head_copy[2*DEPTH+pick_index]}},
-                                                                      {64{head_copy[DEPTH+pick_index]}}, {64{head_copy[pick_index]}}});
-            data1     = data1 | (slot_data[pick_index*256 +: 256] & {{64{next_copy[3*DEPTH+pick_index]}}, {64{next_copy[2*DEPTH+pick_index]}},
-                                                                      {64{next_copy[DEPTH+pick_index]}}, {64{next_copy[pick_index]}}});
-            info0     = info0 | (slot_info[pick_index*64 +: 64] & {64{rd_sel[pick_index]}});
-            info1     = info1 | (slot_info[pick_index*64 +: 64] & {64{rd1_sel[pick_index]}});
-            ctx0      = ctx0 | (slot_ctx[pick_index*104 +: 104] & {104{rd_sel[pick_index]}});
-            ctx1      = ctx1 | (slot_ctx[pick_index*104 +: 104] & {104{rd1_sel[pick_index]}});
-            pre_data0 = pre_data0 | (slot_data[pick_index*256 +: 256] & {{64{table_copy[3*DEPTH+pick_index]}}, {64{table_copy[2*DEPTH+pick_index]}},
-                                                                      {64{table_copy[DEPTH+pick_index]}}, {64{table_copy[pick_index]}}});
-            pre_data1 = pre_data1 | (slot_data[pick_index*256 +: 24] & {24{pre1_sel[pick_index]}});
-            pre_info0 = pre_info0 | (slot_info[pick_index*64 +: 8] & {8{pre0_sel[pick_index]}});
-            pre_info1 = pre_info1 | (slot_info[pick_index*64 +: 8] & {8{pre1_sel[pick_index]}});
+            for (part = 0; part < 8; part = part + 1) begin
+                head_mask[32*part +: 32]  = {32{head_copy[part*DEPTH+pick_index]}};
+                next_mask[32*part +: 32]  = {32{next_copy[part*DEPTH+pick_index]}};
+                table_mask[32*part +: 32] = {32{table_copy[part*DEPTH+pick_index]}};
+            end
+            data0     = data0 | (slot_data[pick_index*256 +: 256] & head_mask);
+            data1     = data1 | (slot_data[pick_index*256 +: 256] & next_mask);
+            info0     = info0 | (slot_info[pick_index*64 +: 64] & {{13{head_field_copy[pick_index]}}, 15'd0, {24{head_field_copy[pick_index]}}, 12'd0});
+            info1     = info1 | (slot_info[pick_index*64 +: 64] & {{52{next_field_copy[pick_index]}}, 12'd0});
+            ctx0      = ctx0 | (slot_ctx[pick_index*104 +: 104] & {{52{head_field_copy[DEPTH+pick_index]}}, {52{head_field_copy[2*DEPTH+pick_index]}}});
+            ctx1      = ctx1 | (slot_ctx[pick_index*104 +: 104] & {{52{next_field_copy[DEPTH+pick_index]}}, {52{next_field_copy[2*DEPTH+pick_index]}}});
+            pre_data0 = pre_data0 | (slot_data[pick_index*256 +: 256] & table_mask);
+            pre_data1 = pre_data1 | (slot_data[pick_index*256 +: 24] & {24{table_next_sel[pick_index]}});
+            for (table_group = 0; table_group < 4; table_group = table_group + 1) begin
+                pre_info0[8*table_group +: 8] = pre_info0[8*table_group +: 8] |
+                                                (slot_info[pick_index*64 +: 8] & {8{table_info_sel[table_group*DEPTH+pick_index]}});
+                pre_info1[8*table_group +: 8] = pre_info1[8*table_group +: 8] |
+                                                (slot_info[pick_index*64 +: 8] & {8{table_info_sel[table_group*DEPTH+(pick_index+DEPTH-1)%DEPTH]}});
+            end
         end
+        info0 = info0 | {13'd0, head_fields[26:12], 24'd0, head_fields[11:0]};
+        info1 = info1 | {52'd0, next_fields};
     end
 
     wire [5:0]   width0   = info0[5:0];
@@ -273,9 +349,9 @@ module usr_walker (
     usr_walker_steps u_steps (
         .data0     (pre_data0),
         .data1     (pre_data1),
-        .width0    (pre_info0[5:0]),
-        .width1    (pre_info1[5:0]),
-        .last0     (pre_info0[7]),
+        .width0    ({pre_info0[29:24], pre_info0[21:16], pre_info0[13:8], pre_info0[5:0]}),
+        .width1    ({pre_info1[29:24], pre_info1[21:16], pre_info1[13:8], pre_info1[5:0]}),
+        .last0     ({pre_info0[31], pre_info0[23], pre_info0[15], pre_info0[7]}),
         .table_out (table_next)
     );
 
@@ -306,10 +382,17 @@ module usr_walker (
 
     reg          hunting;
     reg          hdr_cont;
+    wire [7:0]   window_cont;
+    wire         field_cont;
+    wire         step_cont_sel;
+    wire         pop_cont_sel;
     reg          hdr_cut;
     reg          frame_open;
     reg  [16:0]  hdr_dist;
     reg  [31:0]  rel_hot;
+    wire [19:0]  align_rel;
+    wire [31:0]  hot_low;
+    wire [31:0]  hot_high;
     reg          hdr_here;
     reg          here_known;
     reg          dist_ahead;
@@ -403,20 +486,35 @@ module usr_walker (
     wire         recompute = (phase == PHASE_WALK) && v0 && !here_known;
 
     // Build the window, with zeros ahead of a continued header
-    wire [511:0] full_window = {data1, data0};
-    wire [511:0] window = hdr_cont ? {data0, 256'd0} : full_window;
-
-    // Align the header to byte 0, selecting by a copy of the position taken
-    // from the one-hot register so the step table's select keeps a small load
-    reg  [4:0]   align_rel;
-    integer      hot_index;
+    reg  [511:0] window;
+    integer      window_index;
     always @(*) begin
-        align_rel = 5'd0;
-        for (hot_index = 0; hot_index < 32; hot_index = hot_index + 1)
-            align_rel = align_rel | (rel_hot[hot_index] ? hot_index[4:0] : 5'd0);
+        for (window_index = 0; window_index < 4; window_index = window_index + 1) begin
+            window[64*window_index +: 64]       = window_cont[window_index] ? 64'd0 : data0[64*window_index +: 64];
+            window[256 + 64*window_index +: 64] = window_cont[4 + window_index] ? data0[64*window_index +: 64] : data1[64*window_index +: 64];
+        end
     end
 
-    wire [255:0] aligned = window[8*align_rel +: 256];
+    // Align the header to byte 0, largest shift first. Each quarter of a
+    // stage takes its select bit from its own copy of the position.
+    reg  [375:0] shift_16;
+    reg  [311:0] shift_8;
+    reg  [279:0] shift_4;
+    reg  [263:0] shift_2;
+    reg  [255:0] aligned;
+    integer      align_index;
+    always @(*) begin
+        for (align_index = 0; align_index < 376; align_index = align_index + 1)
+            shift_16[align_index] = align_rel[5*(align_index*4/376) + 4] ? window[align_index + 128] : window[align_index];
+        for (align_index = 0; align_index < 312; align_index = align_index + 1)
+            shift_8[align_index] = align_rel[5*(align_index*4/312) + 3] ? shift_16[align_index + 64] : shift_16[align_index];
+        for (align_index = 0; align_index < 280; align_index = align_index + 1)
+            shift_4[align_index] = align_rel[5*(align_index*4/280) + 2] ? shift_8[align_index + 32] : shift_8[align_index];
+        for (align_index = 0; align_index < 264; align_index = align_index + 1)
+            shift_2[align_index] = align_rel[5*(align_index*4/264) + 1] ? shift_4[align_index + 16] : shift_4[align_index];
+        for (align_index = 0; align_index < 256; align_index = align_index + 1)
+            aligned[align_index] = align_rel[5*(align_index*4/256)] ? shift_2[align_index + 8] : shift_2[align_index];
+    end
 
     // Pick header bytes 0 to 3 at the position straight from the window
     reg  [1023:0] header_in;
@@ -426,13 +524,32 @@ module usr_walker (
             header_in[32*header_index +: 32] = window[8*header_index +: 32];
     end
 
+    // Pick the header bytes by their own copies of the one-hot position
+    reg  [511:0] header_low_in;
+    reg  [511:0] header_high_in;
+    integer      split_index;
+    always @(*) begin
+        for (split_index = 0; split_index < 32; split_index = split_index + 1) begin
+            header_low_in[16*split_index +: 16]  = header_in[32*split_index +: 16];
+            header_high_in[16*split_index +: 16] = header_in[32*split_index + 16 +: 16];
+        end
+    end
+
     wire [31:0]  header_bytes;
     usr_walker_pick #(
-        .WIDTH (32)
-    ) u_header (
-        .sel (rel_hot),
-        .in  (header_in),
-        .out (header_bytes)
+        .WIDTH (16)
+    ) u_header_low (
+        .sel (hot_low),
+        .in  (header_low_in),
+        .out (header_bytes[15:0])
+    );
+
+    usr_walker_pick #(
+        .WIDTH (16)
+    ) u_header_high (
+        .sel (hot_high),
+        .in  (header_high_in),
+        .out (header_bytes[31:16])
     );
 
     wire [7:0]   byte0 = header_bytes[7:0];
@@ -441,22 +558,21 @@ module usr_walker (
     wire [7:0]   byte3 = header_bytes[31:24];
 
     // Take the bytes seen before the cut from the context
-    wire [7:0]   fc = hdr_cont ? hdr_bytes[7:0] : byte0;
-    wire [7:0]   mac_parm = (hdr_cont && hdr_seen >= 5'd2) ? hdr_bytes[15:8] : byte1;
-    wire [7:0]   len_hi = (hdr_cont && hdr_seen >= 5'd3) ? hdr_bytes[23:16] : byte2;
-    wire [7:0]   len_lo = (hdr_cont && hdr_seen >= 5'd4) ? hdr_bytes[31:24] : byte3;
+    wire [7:0]   fc = field_cont ? hdr_bytes[7:0] : byte0;
+    wire [7:0]   mac_parm = (field_cont && hdr_seen >= 5'd2) ? hdr_bytes[15:8] : byte1;
+    wire [7:0]   len_hi = (field_cont && hdr_seen >= 5'd3) ? hdr_bytes[23:16] : byte2;
+    wire [7:0]   len_lo = (field_cont && hdr_seen >= 5'd4) ? hdr_bytes[31:24] : byte3;
     wire [15:0]  len = {len_hi, len_lo};
 
     // Decode the header length
     wire [7:0]   seg_end = last0 ? {2'd0, width0} : (8'd32 + {2'd0, width1});
-    wire [7:0]   hdr_start = {3'd0, rel} - (hdr_cont ? 8'd32 : 8'd0);
+    wire [7:0]   hdr_start = {3'd0, rel} - (field_cont ? 8'd32 : 8'd0);
     wire [7:0]   avail = seg_end - hdr_start;
     wire [7:0]   ehdr_len = fc[0] ? mac_parm : 8'd0;
     wire         ehdr_bad = ehdr_len > 8'd26;
     wire [5:0]   hlen_clip = ehdr_bad ? 6'd32 : (6'd6 + ehdr_len[5:0]);
     wire         len_bad = len < {8'd0, ehdr_len};
     wire         new_pkt = (fc[7:6] == 2'b00);
-    wire [5:0]   crc_limit = hdr_cont ? ((avail < {2'd0, hlen_clip}) ? avail[5:0] : hlen_clip) : picked[19:14];
 
     // A same-flow continuation finds LEN in the table only if its bytes were there
     wire         cut_len_ok = (avail > 8'd3) || (last0 && (width0 == 6'd32) && table_full);
@@ -468,6 +584,12 @@ module usr_walker (
     wire         cont_here = cont_runs ? (!(|cont_pop[16:6]) && (cont_pop[5:0] < width1)) : (cont_cand[5:0] < width0);
     wire [16:0]  cont_dist = cont_runs ? cont_pop : {11'd0, cont_cand[5:0]};
     wire         cont_cut = seg_end < {2'd0, cont_rest};
+
+    // Check a continued header up to its end or the segment end, counted from
+    // its first byte in the context. The registered rest is the header length
+    // less the bytes seen, so the limit waits for no header byte.
+    wire [5:0]   cont_limit = {1'b0, hdr_seen} + (cont_cut ? seg_end[5:0] : cont_rest);
+    wire [5:0]   crc_limit = field_cont ? cont_limit : picked[19:14];
     wire         cont_pdu_here = cont_pdu && (cont_rest < width0);
 
     // Keep the beat when a frame that runs on would hide the segment's pointer
@@ -476,12 +598,12 @@ module usr_walker (
     wire [9:0]   step_high = picked[10] ? ({1'b0, byte2, byte3[7]} + {9'd0, picked[7]} - {9'd0, picked[8]}) : 10'd0;
 
     // Select the step outcome
-    wire         cut_now = hdr_cont ? cont_cut : picked[9];
-    wire         runs_past = hdr_cont ? cont_runs : picked[10];
-    wire         step_here = hdr_cont ? cont_here : picked[11];
-    wire         new_pdu_here = hdr_cont ? cont_pdu_here : picked[12];
-    wire         has_pdu = hdr_cont ? cont_pdu : picked[13];
-    wire [16:0]  step_dist = hdr_cont ? cont_dist : {step_high, picked[6:0]};
+    wire         cut_now = step_cont_sel ? cont_cut : picked[9];
+    wire         runs_past = step_cont_sel ? cont_runs : picked[10];
+    wire         step_here = step_cont_sel ? cont_here : picked[11];
+    wire         new_pdu_here = step_cont_sel ? cont_pdu_here : picked[12];
+    wire         has_pdu = step_cont_sel ? cont_pdu : picked[13];
+    wire [16:0]  step_dist = step_cont_sel ? cont_dist : {step_high, picked[6:0]};
 
     // Locate the new frame's PDU
     wire [6:0]   pdu_start = hdr_start[6:0] + {1'b0, hlen_clip};
@@ -530,7 +652,14 @@ module usr_walker (
     // Pop the beat
     // ------------------------------------------------------------------
 
-    wire         walk_pop = (step && step_done) || pass;
+    // Decide the pop for both kinds of step and select by the flag at the end,
+    // because the flag reaches the outcome muxes late on a placed block.
+    wire         pass_go = walk_go && (hdr_cut || dist_ahead);
+    wire         done_new = picked[9] || (picked[10] && !(pdu_pending && picked[12]));
+    wire         pop_new = (walk_go && !hdr_cut && !dist_ahead && hdr_here && table_ready && done_new) || pass_go || (walk_go && !hdr_here);
+    wire         done_cont = cont_cut || (cont_runs && !(pdu_pending && cont_pdu_here) && !cont_hold);
+    wire         pop_cont = (walk_go && cont_ok && done_cont) || pass_go;
+    wire         walk_pop = pop_cont_sel ? pop_cont : pop_new;
     wire         disc_pop = (phase == PHASE_DISC) && v0 && (!last0 || !e_afull);
     wire         consume = walk_pop || disc_pop;
     wire         last_pop = consume && last0;
@@ -661,7 +790,7 @@ module usr_walker (
     assign wb_w_data = {24'd0, wb_fail ? snap_hunt : {snap_crc, snap[87:0]}};
 
     // Take the newest copy at the lookup: this cycle's push, then the queue, then the SRAM
-    wire         p1_snoop = wb_w_vld && (wb_w_flow == wq_w_flow);
+    wire         p1_snoop = wb_w_vld && (push_flow == wq_w_flow);
     assign p1_ctx = p1_snoop ? wb_w_data[103:0] : (wq_w_hit ? wq_w_data[103:0] : cf_w_data[103:0]);
 
     // ------------------------------------------------------------------
@@ -688,7 +817,7 @@ module usr_walker (
     integer          check_index;
     always @(*) begin
         for (check_index = 0; check_index < DEPTH; check_index = check_index + 1) begin
-            slot_snoop[check_index]        = wb_pending && (slot_info[check_index*64 + 12 +: 10] == wb_w_flow);
+            slot_snoop[check_index]        = wb_pending && (slot_info[check_index*64 + 12 +: 10] == push_flow);
             slot_own[check_index]          = flow_valid && (slot_info[check_index*64 + 12 +: 10] == flow);
             slot_own_check[check_index]    = (sid_valid && (slot_info[check_index*64 + 22 +: 14] != flow_sid)) ||
                                              (seq_valid && (slot_info[check_index*64 + 51 +: 13] != exp_seq));
@@ -845,6 +974,151 @@ module usr_walker (
                 dist_next = slow_dist;
         end
     end
+
+    // Decode each candidate position ahead of the select, so the one-hot
+    // position of the next header does not wait for the selected distance.
+    wire [31:0]  step_hot = 32'd1 << step_dist[4:0];
+    wire [31:0]  pass_hot = 32'd1 << dist_pass[4:0];
+    wire [31:0]  nx_hot = (pass && !dist_ahead) ? pass_hot : (step ? step_hot : rel_hot);
+    wire [31:0]  fin_hot = fin_cut ? (32'd1 << (5'd0 - nx_seen)) : nx_hot;
+    wire [31:0]  own_hot = next_at_head ? rel_hot : fin_hot;
+    wire [31:0]  pointer_hot = 32'd1 << pointer_dist[4:0];
+
+    reg  [31:0]  entry_hot;
+    always @(*) begin
+        if (next_own)
+            entry_hot = own_hunt ? pointer_hot : own_hot;
+        else if (ctx_mode == MODE_FRAME)
+            entry_hot = 32'd1 << ctx_remaining[4:0];
+        else if (ctx_mode == MODE_CUT)
+            entry_hot = 32'd1 << (5'd0 - ctx_seen);
+        else
+            entry_hot = pointer_hot;
+    end
+
+    // Select the position for a popped and for a kept beat, and by the pop last.
+    // A pop happens only in the walk and discard phases.
+    wire         entry_ok = next_ready && next_good;
+    wire         close_pop = last0 && (phase == PHASE_WALK) && cut0 && open_after;
+    wire [31:0]  hot_pop = last0 ? ((!close_pop && entry_ok) ? entry_hot : fin_hot) : nx_hot;
+    wire [31:0]  hot_stay = slow_go ? (32'd1 << slow_dist[4:0]) : (((phase == PHASE_IDLE) && entry_ok) ? entry_hot : nx_hot);
+    wire [31:0]  hot_cancel = fail_restart ? (32'd1 << restart_dist[4:0]) : rel_hot;
+    wire [31:0]  hot_next = cancel ? hot_cancel : (consume ? hot_pop : hot_stay);
+
+    // Find the continued-header flag of the next cycle
+    reg          cont_next;
+    always @(*) begin
+        cont_next = hdr_cont;
+        if (cancel) begin
+            if (fail_late)
+                cont_next = 1'b0;
+        end else begin
+            cont_next = nx_cont;
+            if (last_pop)
+                cont_next = fin_cut;
+            if (entry_go && !next_own)
+                cont_next = (ctx_mode == MODE_CUT);
+            if (slow_go)
+                cont_next = !start_hunt && slow_cut;
+        end
+    end
+
+    // Copy the flag for each quarter of the window halves, because one
+    // register would drive 512 multiplexers on the loop.
+    genvar       copy;
+    generate
+        for (copy = 0; copy < 8; copy = copy + 1) begin : g_cont
+            usr_walker_select #(
+                .WIDTH (1)
+            ) u_cont (
+                .clk         (clk),
+                .rst         (rst),
+                .reset_value (1'b0),
+                .d           (cont_next),
+                .q           (window_cont[copy])
+            );
+        end
+    endgenerate
+
+    // Copy the pushed flow for the compares in the walker, because the port
+    // register also drives the write-back queue across the block.
+    usr_walker_select #(
+        .WIDTH (10)
+    ) u_push_flow (
+        .clk         (clk),
+        .rst         (rst),
+        .reset_value (10'd0),
+        .d           ((!cancel && last_pop) ? flow : push_flow),
+        .q           (push_flow)
+    );
+
+    // Copy the flag for the header fields, the pop and the step outcome
+    usr_walker_select #(
+        .WIDTH (1)
+    ) u_field_cont (
+        .clk         (clk),
+        .rst         (rst),
+        .reset_value (1'b0),
+        .d           (cont_next),
+        .q           (field_cont)
+    );
+
+    usr_walker_select #(
+        .WIDTH (1)
+    ) u_pop_cont (
+        .clk         (clk),
+        .rst         (rst),
+        .reset_value (1'b0),
+        .d           (cont_next),
+        .q           (pop_cont_sel)
+    );
+
+    usr_walker_select #(
+        .WIDTH (1)
+    ) u_step_cont (
+        .clk         (clk),
+        .rst         (rst),
+        .reset_value (1'b0),
+        .d           (cont_next),
+        .q           (step_cont_sel)
+    );
+
+    // Register the position again for the align shifter and the header byte
+    // picks, so the distance register and the table's one-hot select keep a
+    // small load.
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : g_align
+            usr_walker_select #(
+                .WIDTH (5)
+            ) u_align (
+                .clk         (clk),
+                .rst         (rst),
+                .reset_value (5'd0),
+                .d           (dist_next[4:0]),
+                .q           (align_rel[5*copy +: 5])
+            );
+        end
+    endgenerate
+
+    usr_walker_select #(
+        .WIDTH (32)
+    ) u_hot_low (
+        .clk         (clk),
+        .rst         (rst),
+        .reset_value (32'd1),
+        .d           (hot_next),
+        .q           (hot_low)
+    );
+
+    usr_walker_select #(
+        .WIDTH (32)
+    ) u_hot_high (
+        .clk         (clk),
+        .rst         (rst),
+        .reset_value (32'd1),
+        .d           (hot_next),
+        .q           (hot_high)
+    );
 
     // ------------------------------------------------------------------
     // Build the emission of this cycle
@@ -1118,11 +1392,57 @@ module usr_walker (
     end
 
     // Pick the table's beat for the next cycle from the next head
-    assign rd_next = queue_down ? rd1_sel : (queue_up ? rd_back_sel : rd_sel);
-    wire [DEPTH-1:0] table_sel_next = (refresh || queue_down) ? pre0_sel : table_ok_sel;
-    wire             table_full_next = (refresh || queue_down) ? (refresh ? v1 : v2) : table_full;
-    wire             table_window_next = (refresh || queue_down) ? (pre_info0[7] || (table_full_next && !pre_info1[6])) : table_window;
-    assign pre_next = ((table_sel_next == rd_next) && table_full_next) ? {rd_next[DEPTH-2:0], rd_next[DEPTH-1]} : rd_next;
+    // Build both outcomes of the pop and select by it last
+    wire [DEPTH-1:0] rd_stay = queue_up ? rd_back_sel : rd_sel;
+    wire [DEPTH-1:0] table_sel_stay = refresh ? pre0_sel : table_ok_sel;
+    wire             table_full_stay = refresh ? v1 : table_full;
+    wire             table_full_pop = refresh ? v1 : v2;
+    wire             table_window_stay = refresh ? (pre_info0[7] || (table_full_stay && !pre_info1[6])) : table_window;
+    wire             table_window_pop = pre_info0[7] || (table_full_pop && !pre_info1[6]);
+    wire [DEPTH-1:0] pre_stay = ((table_sel_stay == rd_stay) && table_full_stay) ? {rd_stay[DEPTH-2:0], rd_stay[DEPTH-1]} : rd_stay;
+    wire [DEPTH-1:0] pre_pop = ((pre0_sel == rd1_sel) && table_full_pop) ? {rd1_sel[DEPTH-2:0], rd1_sel[DEPTH-1]} : rd1_sel;
+
+    assign rd_next = queue_down ? rd1_sel : rd_stay;
+
+    // Load the head's and the next beat's sizes, flags and pointer from the
+    // slots they read next cycle, with this cycle's write, so the step logic
+    // starts from flops and the pop selects one register input.
+    wire [DEPTH-1:0] rd2_sel = {rd1_sel[DEPTH-2:0], rd1_sel[DEPTH-1]};
+    wire [DEPTH-1:0] rd_stay_next = {rd_stay[DEPTH-2:0], rd_stay[DEPTH-1]};
+    reg  [26:0]  info_after;
+    reg  [26:0]  head_stay;
+    reg  [26:0]  head_pop;
+    reg  [11:0]  next_stay;
+    reg  [11:0]  next_pop;
+    integer      after_index;
+    always @(*) begin
+        head_stay = 27'd0;
+        head_pop  = 27'd0;
+        next_stay = 12'd0;
+        next_pop  = 12'd0;
+        for (after_index = 0; after_index < DEPTH; after_index = after_index + 1) begin
+            info_after = (capture && wr_sel[after_index]) ? {in_info[50:36], in_info[11:0]} :
+                                                            {slot_info[after_index*64 + 36 +: 15], slot_info[after_index*64 +: 12]};
+            head_stay  = head_stay | (info_after & {27{rd_stay[after_index]}});
+            head_pop   = head_pop | (info_after & {27{rd1_sel[after_index]}});
+            next_stay  = next_stay | (info_after[11:0] & {12{rd_stay_next[after_index]}});
+            next_pop   = next_pop | (info_after[11:0] & {12{rd2_sel[after_index]}});
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            head_fields <= 27'd0;
+            next_fields <= 12'd0;
+        end else begin
+            head_fields <= queue_down ? head_pop : head_stay;
+            next_fields <= queue_down ? next_pop : next_stay;
+        end
+    end
+    wire [DEPTH-1:0] table_sel_next = queue_down ? pre0_sel : table_sel_stay;
+    wire             table_full_next = queue_down ? table_full_pop : table_full_stay;
+    wire             table_window_next = queue_down ? table_window_pop : table_window_stay;
+    assign pre_next = queue_down ? pre_pop : pre_stay;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1198,10 +1518,10 @@ module usr_walker (
             flow_sid            <= 14'd0;
             sid_valid           <= 1'b0;
             hunting             <= 1'b1;
-            hdr_cont            <= 1'b0;
             hdr_cut             <= 1'b0;
             frame_open          <= 1'b0;
             hdr_dist            <= 17'd0;
+            hdr_cont            <= 1'b0;
             rel_hot             <= 32'd1;
             hdr_here            <= 1'b0;
             here_known          <= 1'b1;
@@ -1240,7 +1560,8 @@ module usr_walker (
             ev_mac_hdr_bad  <= fail_late;
             wb_pending      <= 1'b0;
             hdr_dist        <= dist_next;
-            rel_hot         <= 32'd1 << dist_next[4:0];
+            hdr_cont        <= cont_next;
+            rel_hot         <= hot_next;
             consumed_prev   <= queue_down;
 
             // Settle the partial CRC of a header cut in the previous step
@@ -1259,7 +1580,6 @@ module usr_walker (
                     rewind_to <= (phase == PHASE_IDLE) ? PHASE_IDLE : PHASE_SLOW;
                 if (fail_late) begin
                     hunting     <= 1'b1;
-                    hdr_cont    <= 1'b0;
                     hdr_cut     <= 1'b0;
                     frame_open  <= 1'b0;
                     pdu_pending <= 1'b0;
@@ -1280,7 +1600,6 @@ module usr_walker (
                 // Walk
                 hunting     <= nx_hunting;
                 hdr_cut     <= nx_cut;
-                hdr_cont    <= nx_cont;
                 frame_open  <= nx_open;
                 hdr_here    <= nx_here;
                 here_known  <= nx_known;
@@ -1318,7 +1637,6 @@ module usr_walker (
                     snap_crc_late <= step && cut_now && fin_cut;
                     hunting       <= fin_hunt;
                     hdr_cut       <= 1'b0;
-                    hdr_cont      <= fin_cut;
                     frame_open    <= fin_open || close_next;
                     pdu_pending   <= fin_pdu;
                     pdu_rel       <= 7'd0;
@@ -1389,14 +1707,12 @@ module usr_walker (
                             if (ctx_mode == MODE_FRAME) begin
                                 phase       <= PHASE_WALK;
                                 hunting     <= 1'b0;
-                                hdr_cont    <= 1'b0;
                                 frame_open  <= ctx_open;
                                 pdu_pending <= ctx_pdu;
                                 hdr_here    <= ctx_here;
                             end else if (ctx_mode == MODE_CUT) begin
                                 phase       <= PHASE_WALK;
                                 hunting     <= 1'b0;
-                                hdr_cont    <= 1'b1;
                                 frame_open  <= 1'b1;
                                 pdu_pending <= 1'b0;
                                 cont_cand   <= entry_place[16:0];
@@ -1406,7 +1722,6 @@ module usr_walker (
                             end else begin
                                 phase       <= next_pfv ? PHASE_WALK : PHASE_DISC;
                                 hunting     <= 1'b1;
-                                hdr_cont    <= 1'b0;
                                 frame_open  <= 1'b0;
                                 pdu_pending <= 1'b0;
                                 hdr_here    <= pointer_here;
@@ -1442,7 +1757,6 @@ module usr_walker (
                     pdu_rel             <= 7'd0;
                     hdr_here            <= slow_dist < {11'd0, width0};
                     hunting             <= start_hunt || !(slow_frame || slow_cut);
-                    hdr_cont            <= !start_hunt && slow_cut;
                     frame_open          <= !start_hunt && (slow_cut || (slow_frame && slow_open));
                     pdu_pending         <= !start_hunt && slow_frame && slow_pdu;
                     cont_cand           <= entry_place[16:0];
