@@ -23,3 +23,12 @@ route-base-diag,2026-12-22,uncommitted,base,global route (congestion allowed),,,
 route-base-spread,2026-12-22,uncommitted,base,global route (congestion allowed),,,,99,,,,trial: 40% placement blockage over the staging channel and global placement again from the clock tree stage's database; 3 iterations; 41 overflow left in the channel; 2.18 m
 walker4,2026-12-22,0d0de60,base,detailed placement,-625.2,-1050.0,,,,,,walker select copies; not kept: the mutant front end's reading of this RTL fails test=errors where Verilator passes
 place-ci,2026-12-22,8b6f6b7,base,detailed placement,-833.4,-1466.4,-11.1,,,23253,41.9%,make ci from a clean clone (flat synthesis 138052 cells; 151392 placed); all CI checks and target checks passed; early sign-off PARTIAL with lock placement exceptions constrained sdc passing
+full-base,2026-12-22,1b4b774 (RTL of 43a9748),base,detailed placement,-813.4,-1479.9,-11.7,,,23290,41.9%,staging channels at 40% density during global placement; 151659 cells
+full-base,2026-12-22,1b4b774 (RTL of 43a9748),base,clock tree,-445.6,-1297.8,-42.0,,,,,levels balanced across clock gates; 18483 hold buffers with shift paths freed; 170042 cells; SLVT 1.2%
+full-base,2026-12-22,1b4b774 (RTL of 43a9748),base,global route (failed),,,,253,,,,layer adjustment 0.25; overflow left after 30 extra iterations in 45 min
+full-base,2026-12-22,1b4b774 (RTL of 43a9748),base,global route,-694.3,-1471.5,-75.9,0,,,,layer adjustment 0.18; 7.5 min; usage 31.4%; 2.14 m
+full-fcs,2026-12-22,1b4b774 (RTL of 43a9748),fcs,detailed placement,-1080.1,-2421.2,-11.8,,,27499,49.5%,macros and pins copied from the base floorplan; 180852 cells
+full-fcs,2026-12-22,1b4b774 (RTL of 43a9748),fcs,clock tree,-633.2,-1905.0,-50.7,,,,,19430 hold buffers; 202131 cells; SLVT 1.7%
+full-fcs,2026-12-22,1b4b774 (RTL of 43a9748),fcs,global route (failed),,,,498,,,,layer adjustment 0.25
+full-fcs,2026-12-22,1b4b774 (RTL of 43a9748),fcs,global route,-907.5,-2200.3,-107.1,0,,,,layer adjustment 0.18; 25.8 min; usage 38.1%; 2.59 m
+walker8,2026-12-22,234bb69 with the global placement of 43a9748,base,detailed placement,-565.9,,,,,,,walker worst -464.4 ps (was -833.4); block worst is the synchronized reset into usr_regs
