@@ -107,7 +107,10 @@ layer options of ``detailed_route`` (DRT-0509). Detailed routing is now a stage
 of its own that starts from the global-routed database, with the layers set by
 ``set_routing_layers``. On the base revision it needed 26.7 GB, so the final
 revision's detailed route cannot run beside it on this machine (47 GB) and
-waits.
+waits. The base's detailed route was stopped for time after 13 iterations of
+about 25 minutes. Its markers by iteration were 117,849, 57,236, 58,827,
+33,627, 27,321, 23,141, 21,198, 19,642, 18,313, 16,015, 12,296, 10,753 and
+10,185, mostly end-of-line keep-out and shorts on M2 to M4.
 
 Not done
 --------

@@ -32,3 +32,4 @@ full-fcs,2026-12-22,1b4b774 (RTL of 43a9748),fcs,clock tree,-633.2,-1905.0,-50.7
 full-fcs,2026-12-22,1b4b774 (RTL of 43a9748),fcs,global route (failed),,,,498,,,,layer adjustment 0.25
 full-fcs,2026-12-22,1b4b774 (RTL of 43a9748),fcs,global route,-907.5,-2200.3,-107.1,0,,,,layer adjustment 0.18; 25.8 min; usage 38.1%; 2.59 m
 walker8,2026-12-22,234bb69 with the global placement of 43a9748,base,detailed placement,-565.9,,,,,,,walker worst -464.4 ps (was -833.4); block worst is the synchronized reset into usr_regs
+full-base,2026-12-22,1b4b774 (RTL of 43a9748),base,detailed route (stopped),,,,,10185,,,13 iterations of about 25 min at 8 threads; stopped for time

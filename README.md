@@ -11,9 +11,10 @@ at 1.125 GHz with 18 SRAM macros, built in two revisions from one source tree:
 ![Base revision after detailed placement (run place-ci), cell density with the 18 macros](runs/place-ci-base.png)
 
 **The block is not signed off.** The RTL of both revisions is complete and
-passes its testbench at one beat per cycle, and both revisions are placed in
-one outline, but setup timing misses by up to 833 ps in the walker and the
-design has not been routed. What is closed and what is open is listed below,
+passes its testbench at one beat per cycle on the base revision, both revisions
+are placed, clock-tree built and globally routed without overflow in one
+outline, but setup timing misses by 446 to 566 ps and detailed routing has not
+finished. What is closed and what is open is listed below,
 and every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -27,8 +28,8 @@ Figures come from the runs named beside them (records and the run table in
 | Sustained rate | one beat per cycle, `link_stall_cycles` 0 | 0 in every run of both revisions, including one-beat grants of mixed flows, two-beat grants in one bank and the 33/79-byte carry case | bench `workload`, `bank_stress`, `two_beat_56` |
 | Erasure resume | resume at the next pointer field | checked per frame | bench `erasure`, `core_reset` |
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each | `make bench` |
-| Mutants | 85% of 30, 70% of 20 control | base 25 of 30 (open) and 16 of 20; final revision passes both bars | `make mutants` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | placed WNS -833.4 ps (walker), before clock tree and timing repair | `place-ci` |
+| Mutants | 85% of 30, 70% of 20 control | base 28 of 30 and 19 of 20 (commit 234bb69); final revision not measured while its bank-change run fails | `make mutants` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | placed WNS -565.9 ps with the walker of 234bb69; -445.6 ps after the clock tree and repair (RTL of 43a9748) | `walker8`, `full-base` |
 | Hold | 8 ps uncertainty | -44.6 ps after hold repair on the earlier netlist | `cts-base` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions; east inputs 18.8 ps short placed | `place-ci` |
 | Utilization | 52% final, about 48% base | final 51.6%, base 41.9% (open) | `place-234`, `place-ci` |
@@ -37,7 +38,7 @@ Figures come from the runs named beside them (records and the run table in
 | SLVT | at most 25% of cells | 0% | `place-flat` |
 | Size | about 50,000 instances (lock ceiling 100,000) | 138,052 cells synthesized, 151,392 placed (base, open) | `place-ci` |
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the placed netlist of both revisions | `make scan-sim` |
-| Routing | M2 to M7, no overflow | not reached: global route overflow in the south-west staging channel | `route-base` |
+| Routing | M2 to M7, no overflow | global route 0 overflow on both revisions; base detailed route stopped after 13 iterations at 10,185 markers | `full-pass` |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, power | sign-off | not run | |
 
@@ -69,7 +70,9 @@ Open (also in `signoff/pending`):
 - Routing, IR drop, power, DRC, LVS, the hand-off views on a routed design, and
   the full `signoff run` of both revisions. The clock tree and routing stages
   exist and ran on an earlier netlist only.
-- Coverage has not been measured yet. RTL is not frozen.
+- Coverage: base 97.9% of lines and branches (commit 234bb69); the final
+  revision's bench fails its bank-change phase (1,111 stall cycles), so its
+  coverage and mutants are open. RTL is not frozen.
 
 ## Layout of the repository
 
