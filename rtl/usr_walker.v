@@ -96,10 +96,13 @@ module usr_walker (
     reg  [DEPTH-1:0] p1_sel;
     reg              p1_has;
 
-    reg  [DEPTH-1:0] rd1_sel;
     reg  [DEPTH-1:0] em_sel;
     reg  [DEPTH-1:0] pre0_sel;
     wire [DEPTH-1:0] rd_back_sel = {rd_sel[0], rd_sel[DEPTH-1:1]};
+
+    // Take the next beat's select from the head's, rotated. A register of its
+    // own would hold the same bits, and synthesis merges the two bit by bit.
+    wire [DEPTH-1:0] rd1_sel = {rd_sel[DEPTH-2:0], rd_sel[DEPTH-1]};
 
     wire             capture = s_pop && s_vld;
     wire [63:0]      in_info = {s_seq, s_pointer, s_pfv, s_sid, s_flow, s_class, s_cut, s_last, s_first, s_last ? s_bytes : 6'd32};
@@ -1447,7 +1450,6 @@ module usr_walker (
     always @(posedge clk) begin
         if (rst) begin
             rd_sel        <= {{(DEPTH-1){1'b0}}, 1'b1};
-            rd1_sel       <= {{(DEPTH-2){1'b0}}, 2'b10};
             em_sel        <= {DEPTH{1'b0}};
             pre0_sel      <= {{(DEPTH-1){1'b0}}, 1'b1};
             wr_sel        <= {{(DEPTH-1){1'b0}}, 1'b1};
@@ -1472,7 +1474,6 @@ module usr_walker (
             s_pop <= ({1'b0, count_next} + {3'd0, queue_down}) < SLOTS;
 
             rd_sel       <= rd_next;
-            rd1_sel      <= {rd_next[DEPTH-2:0], rd_next[DEPTH-1]};
             em_sel       <= rd_sel;
             table_ok_sel <= table_sel_next;
             table_full   <= table_full_next;
