@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 read_views
-read_db $build/route.odb
+read_db $build/eco.odb
 set_parasitics_defaults
 set block [ord::get_db_block]
 set reports $build/reports

@@ -35,10 +35,10 @@ flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_env,$(1)) bash -o p
 FLOW_CONSTRAINTS = $(FLOW_ROOT)/constraints/usr_func.sdc $(FLOW_ROOT)/flow/setup.tcl
 
 .PHONY: flow-synth-% flow-floorplan-% flow-scan-% flow-pdn-% flow-global-% flow-place-% flow-route-% flow-check-% flow-ci flow-outline \
-	flow-cts-% flow-routed-% flow-final-% flow-gds-% flow-views-% flow-skew-% flow-skew-final-%
+	flow-cts-% flow-routed-% flow-eco-% flow-final-% flow-gds-% flow-views-% flow-skew-% flow-skew-final-%
 .NOTINTERMEDIATE: $(FLOW_BUILD)/%/synth.v $(FLOW_BUILD)/%/floorplan.odb $(FLOW_BUILD)/%/scan.odb \
 	$(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/global.odb $(FLOW_BUILD)/%/placed.odb \
-	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds
+	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds
 
 # Synthesis
 $(FLOW_BUILD)/%/synth.v: $(USR_RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/usr_func.sdc
@@ -75,7 +75,11 @@ $(FLOW_BUILD)/%/global_routed.odb: $(FLOW_BUILD)/%/cts.odb $(FLOW_ROOT)/flow/rou
 $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/global_routed.odb $(FLOW_ROOT)/flow/detail_route.tcl
 	$(call flow_stage,$*,detail_route)
 
-$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_ROOT)/flow/final.tcl
+# Timing repair on the routed database
+$(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_ROOT)/flow/eco.tcl
+	$(call flow_stage,$*,eco)
+
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/eco.odb $(FLOW_ROOT)/flow/final.tcl
 	$(call flow_stage,$*,final)
 
 # GDS
@@ -117,6 +121,7 @@ flow-global-%: $(FLOW_BUILD)/%/global.odb ;
 flow-place-%: $(FLOW_BUILD)/%/placed.odb ;
 flow-cts-%: $(FLOW_BUILD)/%/cts.odb ;
 flow-routed-%: $(FLOW_BUILD)/%/route.odb ;
+flow-eco-%: $(FLOW_BUILD)/%/eco.odb ;
 flow-final-%: $(FLOW_BUILD)/%/final.odb ;
 flow-gds-%: $(FLOW_BUILD)/%/final.gds ;
 

@@ -1,0 +1,157 @@
+# USR timing repair on the routed database
+
+source [file dirname [info script]]/setup.tcl
+read_views
+read_db $build/route.odb
+set_parasitics_defaults
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4_ASAP7*}]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+proc report_slack {label} {
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "USR eco: %-14s setup WNS %.1f ps, TNS %.1f ns, hold WNS %.1f ps" $label $wns [expr {$tns / 1000.0}] $hold]
+}
+
+# Time the extracted routes
+# Placement estimates are made first, so that every net the repair changes gets a wire estimate.
+# The extracted parasitics then replace them on all routed nets.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_routed.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco_routed.spef
+}
+set ::clock_tree_built 1
+read_sdc $root/constraints/usr_func.sdc
+report_slack "routed"
+report_checks -corner slow -path_delay max -group_path_count 3 > $reports/eco_routed_setup_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 > $reports/eco_routed_hold_fast.rpt
+
+# Record every cell and the pins of every net
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+array set cell_before {}
+foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins_before([$net getName]) [net_pins $net]
+}
+
+# Repair on the routed design
+remove_fillers
+global_route -start_incremental
+repair_design
+report_slack "design repaired"
+
+# Repair setup
+# The same bounds as after the clock tree, since the rest of the misses lie in logic depth.
+repair_timing -setup -repair_tns 5 -max_iterations 100 -skip_last_gasp -verbose
+report_slack "setup repaired"
+
+# Repair hold in mission and shift modes
+# Margins and delay cells as after the clock tree.
+set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 3 -allow_setup_violations -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_dont_use $delay_cells
+report_slack "hold repaired"
+
+# Legalize only new and resized cells
+# Every other cell is locked, so that the routes around it stay valid.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cell_before($name)] || [lindex $cell_before($name) 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "USR eco: [llength $changed] cells new or resized"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Unroute every net whose pins changed or moved
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set reroute [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+    if {!$reroute} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set before $cell_before([$inst getName])
+            if {[lindex $before 1] ne [$inst getLocation] || [lindex $before 2] ne [$inst getOrient]
+                || [lindex $before 0] ne [[$inst getMaster] getName]} {
+                set reroute 1
+                break
+            }
+        }
+    }
+    if {$reroute && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+puts "USR eco: $unrouted nets unrouted for the repair"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 30
+
+# Repair antennas on the new routes
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+puts "USR eco: $antennas antenna violations after the repair"
+if {$antennas} {
+    repair_antennas -jumper_only -iterations 3
+    detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 30
+}
+
+# Count the router's markers
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set file [open $reports/eco_drc.rpt]
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $file
+}
+puts "USR eco: $markers router markers left"
+
+# Fill every row
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+stage_done eco
+write_def $build/eco.def
+puts "USR eco: wrote $build/eco.def"
