@@ -18,6 +18,11 @@ proc report_slack {label} {
     puts [format "USR eco: %-14s setup WNS %.1f ps, TNS %.1f ns, hold WNS %.1f ps" $label $wns [expr {$tns / 1000.0}] $hold]
 }
 
+# Take out the fillers
+# They go before the parasitics are estimated. Removed after them, incremental routing stopped
+# with EST-0104 (inconsistent parasitics state).
+remove_fillers
+
 # Time the extracted routes
 # Placement estimates are made first, so that every net the repair changes gets a wire estimate.
 # The extracted parasitics then replace them on all routed nets.
@@ -56,7 +61,6 @@ foreach net [$block getNets] {
 }
 
 # Repair on the routed design
-remove_fillers
 global_route -start_incremental
 repair_design
 report_slack "design repaired"
