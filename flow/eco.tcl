@@ -61,8 +61,15 @@ foreach net [$block getNets] {
 }
 
 # Repair on the routed design
-global_route -start_incremental
+# Incremental global routing is not used, because on the routed base it stopped the setup repair
+# with GRT-0703 (no segment at a pin). The changed nets are routed globally again below.
+# Repair slew and load with the scan controls freed
+# Held at 0 by case analysis, scan_en and scan_mode carry no slew in the timer, so the repair
+# left their trees alone, while the sign-off of run pass4-base found 1.7 ns at the scan_mode
+# tree's first buffers.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_slack "design repaired"
 
 # Repair setup
@@ -125,8 +132,14 @@ foreach net [$block getNets] {
 }
 puts "USR eco: $unrouted nets unrouted for the repair"
 
+# Save the repaired placement ahead of routing
+write_db $build/eco_repaired.odb
+
 # Route the changed nets
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# Global routing gives every net new guides, at the adjustment of the routing stage, and the
+# detailed router keeps the wires of the nets that are still routed.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $reports/eco_congestion.rpt -congestion_iterations 30
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 30
 
 # Repair antennas on the new routes

@@ -73,6 +73,12 @@ reason = "asynchronous assertion, release through two flip-flops on core_clk"
 
 [[crossing]]
 scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_copies.g_copy[*].copy"]
+reason = "asynchronous assertion; each unit's copy takes the synchronizer's output as its data, so it releases one core_clk edge after it"
+
+[[crossing]]
+scheme = "reset"
 from = ["rng_rst_n"]
 to = ["u_rng_reset_sync.stage1", "u_rng_reset_sync.stage2"]
 reason = "asynchronous assertion, release through two flip-flops on rng_clk"
