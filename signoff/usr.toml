@@ -71,11 +71,12 @@ from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
 reason = "asynchronous assertion, release through two flip-flops on core_clk"
 
+# A copy is a one-flop stage, which the reset scheme does not take
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["core_rst_n"]
 to = ["u_core_reset_copies.g_copy[*].copy"]
-reason = "asynchronous assertion; each unit's copy takes the synchronizer's output as its data, so it releases one core_clk edge after it"
+reason = "asynchronous assertion of each unit's reset copy; its data is the synchronizer's output, already on core_clk, so it releases one edge after the synchronizer without a metastable stage"
 
 [[crossing]]
 scheme = "reset"
