@@ -59,3 +59,12 @@ pass3-base,2026-12-22,c9a7371 (RTL of bbdda23),base,global route,-234.7,-507.4,-
 pass3-fcs,2026-12-22,7b97a54 (RTL of bbdda23),fcs,detailed placement,-361.4,-314.9,-12.1,,,28793,51.8%,189403 cells
 pass3-fcs,2026-12-22,7b97a54 (RTL of bbdda23),fcs,clock tree,-264.8,-368.9,-0.7,,,,,19154 hold buffers; 210987 cells; SLVT 1.8%; port registers within skew
 pass3-fcs,2026-12-23,c9a7371 (RTL of bbdda23),fcs,global route,-320.9,-536.9,-40.9,0,,,,layer adjustment 0.25
+pass4-base,2026-12-23,c9a7371 (RTL of bbdda23),base,detailed route,,,,,0,,,router clean after 8 iterations in 1 h 58 min at 8 threads; 1783361 um of wire
+pass4-base,2026-12-23,c9a7371 (RTL of bbdda23),base,final (extracted),-272.7,-462.3,-55.7,,,,,hold -55.7 ps at the slow corner and -32.4 ps at the fast one; port registers within skew
+pass4-eco,2026-12-23,d066b0c (RTL of bbdda23),base,ECO repair (extracted),-193.4,-272.8,10.0,,,,,5759 cells new or resized; 8934 nets unrouted; routing not finished
+pass5-base,2026-12-23,559dba4 (RTL of 2c41ef6),base,detailed placement,-595.9,-752.8,-11.5,,,24655,44.4%,161151 cells; staging macro to parser syndrome 71 fF wire
+pass5-base,2026-12-23,559dba4 (RTL of 2c41ef6),base,clock tree,-435.1,-644.2,-2.0,,,,,182080 cells; SLVT 1.9%; port registers within skew
+pass5-base,2026-12-23,559dba4 (RTL of 2c41ef6),base,global route,-323.4,-818.6,-66.3,0,,,,layer adjustment 0.25
+pass5-fcs,2026-12-23,559dba4 (RTL of 2c41ef6),fcs,detailed placement,-568.9,-406.9,-11.6,,,28753,51.8%,189187 cells
+pass5-fcs,2026-12-23,559dba4 (RTL of 2c41ef6),fcs,clock tree,-399.1,-374.3,-1.2,,,,,210315 cells; SLVT 1.2%; port registers within skew
+pass5-fcs,2026-12-23,559dba4 (RTL of 2c41ef6),fcs,global route,-397.0,-505.2,-35.3,0,,,,layer adjustment 0.25
