@@ -142,6 +142,8 @@ The timing reports of the sign-off, read before its verdict:
 
    func SS setup  worst -0.2727 ns          func SS hold  worst -0.0557 ns
    func FF hold   worst -0.0324 ns          func TT hold  worst -0.0386 ns
+   shift SS setup worst  5.2262 ns          shift SS hold worst -0.0577 ns
+   shift FF hold  worst -0.0344 ns          shift TT hold worst -0.0406 ns
    max slew: 340 pins over at SS, 139 at FF
    scan_mode_tree_0_10/A                   0.320000    1.699692   -1.379691 (VIOLATED)
 
@@ -150,7 +152,9 @@ buffers of its tree straight from the port, and the flow's repair never sees
 it, because case analysis holds the scan controls at 0 and the timer then
 computes no slew on them. The ECO stage now repairs slew and load with the
 scan controls freed. The others are the output FIFO's side-band registers and
-the register block's counters.
+the register block's counters. Shift mode meets setup by over 5 ns at its
+10 ns clock, and its hold misses are those of mission mode (run pass2-base
+had -137.4 ps there).
 
 Current RTL (run pass5)
 -----------------------
