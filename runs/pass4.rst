@@ -153,7 +153,7 @@ it, because case analysis holds the scan controls at 0 and the timer then
 computes no slew on them. The ECO stage now repairs slew and load with the
 scan controls freed. The others are the output FIFO's side-band registers and
 the register block's counters. Shift mode meets setup by over 5 ns at its
-10 ns clock, and its hold misses are those of mission mode (run pass2-base
+10 ns clock, and its worst hold miss is close to mission mode's (run pass2-base
 had -137.4 ps there).
 
 Current RTL (run pass5)
