@@ -186,10 +186,18 @@ foreach port {scan_en scan_mode} {
     }
     set loads [buffer_level $enable_net $loads 32 BUFx4_ASAP7_75t_R 0]
     set level 1
-    while {[llength $loads] > 16} {
-        set loads [buffer_level $enable_net $loads 16 BUFx8_ASAP7_75t_R $level]
+    while {[llength $loads] > 1} {
+        set loads [buffer_level $enable_net $loads 8 BUFx12f_ASAP7_75t_R $level]
         incr level
     }
+
+    # Drive the tree from a buffer at the port
+    # In run pass4-base the port drove the tree's last 16 buffers straight across the block, with
+    # 1.7 ns of slew at the slow corner.
+    set pin [[$block findBTerm $port] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    buffer_level $enable_net [list [list $pin_x $pin_y [lindex $loads 0 2]]] 1 BUFx16f_ASAP7_75t_R port
 }
 global_connect
 
