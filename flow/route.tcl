@@ -3,6 +3,9 @@
 source [file dirname [info script]]/setup.tcl
 read_built_stage cts
 set block [ord::get_db_block]
+
+# Keep repair off the cells that synthesis may not use
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4_ASAP7*}]
 set reports $build/reports
 file mkdir $reports
 
@@ -27,6 +30,43 @@ estimate_parasitics -global_routing
 report_slack "global route"
 report_checks -corner slow -path_delay max -group_path_count 3 > $reports/route_setup_slow.rpt
 report_checks -corner fast -path_delay min -group_path_count 3 > $reports/route_hold_fast.rpt
+
+# Save the route ahead of repair
+write_db $build/global_routed_plain.odb
+
+# Repair slew and load on the global routes
+# The scan controls are freed, because under case analysis their trees carry no slew in the
+# timer, and the sign-off of run pass4-base found 1.7 ns there.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
+estimate_parasitics -global_routing
+report_slack "design repaired"
+
+# Repair setup and hold on the global routes
+# Bounds, margins and delay cells as after the clock tree. In run pass4-base the routed base
+# missed hold by 55.7 ps, and the same repair on the routed database then took 5,759 cell
+# changes and a second detailed route.
+repair_timing -setup -repair_tns 5 -max_iterations 100 -skip_last_gasp -verbose
+report_slack "setup repaired"
+set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 3 -allow_setup_violations -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_dont_use $delay_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slack "timing repaired"
+report_checks -corner slow -path_delay max -group_path_count 3 > $reports/route_repaired_setup_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 > $reports/route_repaired_hold_fast.rpt
 
 # Repair antennas on the global routes
 # The kit's technology LEF states no antenna rules and has no diode cell, so only layer jumpers
