@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 read_views
-read_db $build/eco.odb
+read_db $build/$::env(USR_FINAL_INPUT).odb
 set_parasitics_defaults
 set block [ord::get_db_block]
 set reports $build/reports

@@ -27,7 +27,8 @@ flow_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 
 flow_env = USR_ROOT=$(FLOW_ROOT) USR_REV=$(1) USR_BUILD=$(FLOW_BUILD)/$(1) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 USR_VT="L R SL" \
-	USR_CORE_WIDTH=$(USR_CORE_WIDTH) USR_CTX_SLICES='$(USR_CTX_SLICES)' USR_GPL_TIMING=$(USR_GPL_TIMING)
+	USR_CORE_WIDTH=$(USR_CORE_WIDTH) USR_CTX_SLICES='$(USR_CTX_SLICES)' USR_GPL_TIMING=$(USR_GPL_TIMING) \
+	USR_FINAL_INPUT=$(FLOW_FINAL_INPUT)
 
 flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_env,$(1)) bash -o pipefail -c \
 	'openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/$(2).tcl 2>&1 | tee $(FLOW_BUILD)/$(1)/logs/$(2).log'
@@ -79,7 +80,11 @@ $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/global_routed.odb $(FLOW_ROOT)/flow/d
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_ROOT)/flow/eco.tcl
 	$(call flow_stage,$*,eco)
 
-$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/eco.odb $(FLOW_ROOT)/flow/final.tcl
+# USR_ECO=0 leaves the ECO stage out, and the final stage then reads the routed database.
+USR_ECO ?= 1
+FLOW_FINAL_INPUT = $(if $(filter 1,$(USR_ECO)),eco,route)
+
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$(FLOW_FINAL_INPUT).odb $(FLOW_ROOT)/flow/final.tcl
 	$(call flow_stage,$*,final)
 
 # GDS
