@@ -255,6 +255,11 @@ the credit loop (a slot taken at the staging read comes back 4 cycles later),
 the second output beat of a grant's last input beat, and a walker that holds
 the head until the next entry is visible.
 
+The header CRC of the first 8 bytes is taken in the staging unit, from each
+bank's read data ahead of the bank select. Each set of XOR trees then sits
+beside its macro, and only the selected 16 bits travel to the parser, which
+registers them with the beat.
+
 Frame walker
 ------------
 

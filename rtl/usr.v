@@ -158,6 +158,7 @@ module usr (
     wire [1:0]   seg_release;
     wire         beat_vld;
     wire [255:0] beat_data;
+    wire [15:0]  beat_hcs;
     wire         beat_setup;
     wire         beat_sog;
     wire         beat_eocw;
@@ -199,6 +200,7 @@ module usr (
         .seg_release  (seg_release),
         .beat_vld     (beat_vld),
         .beat_data    (beat_data),
+        .beat_hcs     (beat_hcs),
         .beat_setup   (beat_setup),
         .beat_sog     (beat_sog),
         .beat_eocw    (beat_eocw),
@@ -232,6 +234,7 @@ module usr (
         .scan_mode   (scan_mode),
         .beat_vld    (beat_vld),
         .beat_data   (beat_data),
+        .beat_hcs    (beat_hcs),
         .beat_setup  (beat_setup),
         .beat_sog    (beat_sog),
         .beat_eocw   (beat_eocw),

@@ -6,6 +6,7 @@ module usr_seg_parser (
 
     input  wire         beat_vld,
     input  wire [255:0] beat_data,
+    input  wire [15:0]  beat_hcs,
     input  wire         beat_setup,
     input  wire         beat_sog,
     input  wire         beat_eocw,
@@ -44,24 +45,6 @@ module usr_seg_parser (
     // zero-initialized CRC of its eight bytes equals this value.
     localparam [15:0] HCS_RESIDUE   = 16'h313E;
 
-    // Header bits that feed each CRC bit
-    localparam [63:0] HCS_TAP0     = 64'h1119581C_0B049B85;
-    localparam [63:0] HCS_TAP1     = 64'h2232B038_1608360B;
-    localparam [63:0] HCS_TAP2     = 64'h44646071_2C106C16;
-    localparam [63:0] HCS_TAP3     = 64'h88C8C0E2_5820D82C;
-    localparam [63:0] HCS_TAP4     = 64'h109181C5_B140B059;
-    localparam [63:0] HCS_TAP5     = 64'h313B5B97_6885FB36;
-    localparam [63:0] HCS_TAP6     = 64'h6276B62E_D10AF76D;
-    localparam [63:0] HCS_TAP7     = 64'hC4EC6C5D_A215EEDB;
-    localparam [63:0] HCS_TAP8     = 64'h88D9D9BA_442BDCB7;
-    localparam [63:0] HCS_TAP9     = 64'h10B3B375_8956B86F;
-    localparam [63:0] HCS_TAP10    = 64'h206667EB_12AD70DF;
-    localparam [63:0] HCS_TAP11    = 64'h40CCCED6_255AE1BE;
-    localparam [63:0] HCS_TAP12    = 64'h9181C5B1_40B059F8;
-    localparam [63:0] HCS_TAP13    = 64'h22038B63_8160B3F0;
-    localparam [63:0] HCS_TAP14    = 64'h440616C7_02C166E1;
-    localparam [63:0] HCS_TAP15    = 64'h880C2C8E_0582CDC2;
-
     localparam DESC_WIDTH  = 55;
     localparam ENTRY_WIDTH = 320;
     localparam EIGHTH      = ENTRY_WIDTH / 8;
@@ -89,30 +72,12 @@ module usr_seg_parser (
     reg  [ENTRY_WIDTH-1:0] pend;
 
     // Register the staging read
-    // The header CRC is taken straight off the read data, five XOR levels,
-    // so that the class is known early in the next cycle.
-    wire [15:0] syndrome;
-
-    assign syndrome[0]  = ^(beat_data[63:0] & HCS_TAP0);
-    assign syndrome[1]  = ^(beat_data[63:0] & HCS_TAP1);
-    assign syndrome[2]  = ^(beat_data[63:0] & HCS_TAP2);
-    assign syndrome[3]  = ^(beat_data[63:0] & HCS_TAP3);
-    assign syndrome[4]  = ^(beat_data[63:0] & HCS_TAP4);
-    assign syndrome[5]  = ^(beat_data[63:0] & HCS_TAP5);
-    assign syndrome[6]  = ^(beat_data[63:0] & HCS_TAP6);
-    assign syndrome[7]  = ^(beat_data[63:0] & HCS_TAP7);
-    assign syndrome[8]  = ^(beat_data[63:0] & HCS_TAP8);
-    assign syndrome[9]  = ^(beat_data[63:0] & HCS_TAP9);
-    assign syndrome[10] = ^(beat_data[63:0] & HCS_TAP10);
-    assign syndrome[11] = ^(beat_data[63:0] & HCS_TAP11);
-    assign syndrome[12] = ^(beat_data[63:0] & HCS_TAP12);
-    assign syndrome[13] = ^(beat_data[63:0] & HCS_TAP13);
-    assign syndrome[14] = ^(beat_data[63:0] & HCS_TAP14);
-    assign syndrome[15] = ^(beat_data[63:0] & HCS_TAP15);
-
+    // The header CRC terms come from the staging unit, taken from each bank
+    // ahead of its select, so that the class is known early in the next
+    // cycle.
     always @(posedge clk) begin
         in_data     <= beat_data;
-        in_syndrome <= syndrome;
+        in_syndrome <= beat_hcs;
         in_sid      <= beat_sid;
         in_flow     <= beat_flow;
     end

@@ -37,6 +37,7 @@ module usr_stage #(
 
     output reg          beat_vld,
     output wire [255:0] beat_data,
+    output wire [15:0]  beat_hcs,
     output reg          beat_setup,
     output reg          beat_sog,
     output reg          beat_eocw,
@@ -292,5 +293,35 @@ module usr_stage #(
             assign beat_data[64*q +: 64] = read_bank ? bank1_rdata[64*q +: 64] : bank0_rdata[64*q +: 64];
         end
     endgenerate
+
+    // Take the header CRC terms of each bank
+    // The XOR trees read each macro ahead of the bank select, so that they
+    // sit beside their macro and only 16 bits cross to the parser.
+    localparam [1023:0] HCS_TAPS = {
+        64'h880C2C8E_0582CDC2, 64'h440616C7_02C166E1, 64'h22038B63_8160B3F0, 64'h9181C5B1_40B059F8,
+        64'h40CCCED6_255AE1BE, 64'h206667EB_12AD70DF, 64'h10B3B375_8956B86F, 64'h88D9D9BA_442BDCB7,
+        64'hC4EC6C5D_A215EEDB, 64'h6276B62E_D10AF76D, 64'h313B5B97_6885FB36, 64'h109181C5_B140B059,
+        64'h88C8C0E2_5820D82C, 64'h44646071_2C106C16, 64'h2232B038_1608360B, 64'h1119581C_0B049B85};
+
+    wire [15:0] bank0_hcs;
+    wire [15:0] bank1_hcs;
+    reg         hcs_bank;
+
+    generate
+        for (q = 0; q < 16; q = q + 1) begin : g_hcs
+            assign bank0_hcs[q] = ^(bank0_rdata[63:0] & HCS_TAPS[64*q +: 64]);
+            assign bank1_hcs[q] = ^(bank1_rdata[63:0] & HCS_TAPS[64*q +: 64]);
+        end
+    endgenerate
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (rst)
+            hcs_bank <= 1'b0;
+        else
+            hcs_bank <= read_ptr[0];
+    end
+
+    assign beat_hcs = hcs_bank ? bank1_hcs : bank0_hcs;
 
 endmodule
