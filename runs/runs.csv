@@ -68,3 +68,11 @@ pass5-base,2026-12-23,559dba4 (RTL of 2c41ef6),base,global route,-323.4,-818.6,-
 pass5-fcs,2026-12-23,559dba4 (RTL of 2c41ef6),fcs,detailed placement,-568.9,-406.9,-11.6,,,28753,51.8%,189187 cells
 pass5-fcs,2026-12-23,559dba4 (RTL of 2c41ef6),fcs,clock tree,-399.1,-374.3,-1.2,,,,,210315 cells; SLVT 1.2%; port registers within skew
 pass5-fcs,2026-12-23,559dba4 (RTL of 2c41ef6),fcs,global route,-397.0,-505.2,-35.3,0,,,,layer adjustment 0.25
+pass6-base,2026-12-23,cff9d45 (RTL of 2c41ef6),base,detailed placement,-595.9,-752.8,-11.5,,,24655,44.4%,161151 cells; same as pass5-base at 8 threads
+pass6-base,2026-12-23,cff9d45 (RTL of 2c41ef6),base,clock tree,-435.1,-644.3,-2.0,,,,,182155 cells; SLVT 1.9%; scan trees end in a port buffer; port registers within skew
+pass6-base,2026-12-23,c80462b (RTL of 2c41ef6),base,global route,-256.5,-653.5,8.8,0,,,,repair at global route (-324.3 ps and hold -25.6 ps before it)
+pass6-base,2026-12-23,c80462b (RTL of 2c41ef6),base,detailed route,,,,,0,,,router clean after 8 iterations in 49 min at 10 threads; 2017512 um of wire
+pass6-base,2026-12-23,d7b702c (RTL of 2c41ef6),base,final (extracted),-255.0,-701.4,-1.0,,,,,ECO stage left out; hold -1.6 ps at the fast corner; port registers within skew
+pass6-fcs,2026-12-23,cff9d45 (RTL of 2c41ef6),fcs,detailed placement,-568.9,-406.9,-11.6,,,28753,51.8%,189187 cells
+pass6-fcs,2026-12-23,cff9d45 (RTL of 2c41ef6),fcs,clock tree,-399.1,-375.3,2.2,,,,,210537 cells; SLVT 1.2%; port registers within skew
+pass6-fcs,2026-12-23,c80462b (RTL of 2c41ef6),fcs,global route,-330.5,-428.9,4.9,0,,,,repair at global route (-394.1 ps and hold -41.9 ps before it)

@@ -8,17 +8,16 @@ them to the packet buffer on a 256-bit AXI4-Stream. It is one flat ASAP7 block
 at 1.125 GHz with 18 SRAM macros, built in two revisions from one source tree:
 `base`, and `fcs`, which adds an Ethernet FCS check on every packet PDU.
 
-![Base revision after detailed routing (run pass4-base)](runs/pass4-base-routed.png)
+![Base revision after detailed routing (run pass6-base)](runs/pass6-base-routed.png)
 
 **The block is not signed off.** The RTL of both revisions is complete, passes
 its testbench at one beat per cycle and is frozen. The base revision of the
-frozen RTL has been routed in detail without a violation, streamed to GDS and
-judged by the full `signoff run` (run `pass4-base`): DRC on every judged rule,
-structure, the bench on the routed netlist, placement, grid, power and corners
-pass, equivalence and crossings pass after two fixes, and setup timing misses
-by about 270 ps. The final revision has
-been through global routing only. Every miss stands in `signoff/pending` with
-its figure.
+current RTL has been routed in detail without a violation, streamed to GDS and
+judged by the `signoff run` (run `pass6-base`): DRC on every judged rule, LVS,
+structure, equivalence, crossings, the rtl check, the bench on the routed
+netlist, placement, grid, power and corners pass, hold misses by under 4 ps,
+and setup misses by 255 ps. The final revision has been through global
+routing only. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -29,25 +28,29 @@ specification derives (Floorplan section of `doc/plan.rst`) stays: 233.982 by
 327.510 um of core, 1.4:1 with the long edges west and east, set by the final
 revision's placed cell area at 52% utilization.
 
-Two RTL changes have been made since, both for the sign-off's rtl check, and
-both keep the behaviour cycle for cycle. Commit `0476367` reads the kept
+Three RTL changes have been made since, and each keeps the behaviour cycle for
+cycle. The first two are for the sign-off's rtl check. Commit `0476367` reads the kept
 register copies in place of the originals that synthesis merged into them.
 Commit `2c41ef6` takes the walker's next-beat select from its head select, so
 that synthesis no longer merges the two registers bit by bit. The rtl check
-passes on the base synthesized after it. Runs `pass3` and `pass4` predate both
-changes. Run `pass5` has them.
+passes on the base synthesized after it and on the routed base of run
+`pass6-base`. Commit `a41de9c` takes the header CRC terms from each staging
+bank ahead of the bank select, because the routed base's worst path ran
+through that select and the CRC trees (run `pass6-base`, -255.0 ps). Runs
+`pass3` and `pass4` predate all three changes, runs `pass5` and `pass6` have
+the first two, and run `hcs-base` has all three.
 
 ## Targets and results
 
 Figures come from the runs named beside them (records and the run table in
 `runs/`). Bench, mutant and coverage figures are from commit `bbdda23`, whose
-RTL is the frozen RTL, and both RTL changes for the rtl check gave the same
-figures. Run `pass3` is the frozen RTL on the flow of commits `7b97a54`
-(through the clock tree) and `c9a7371` (routing), and run `pass4-base`
-continues its base through detailed routing, GDS and sign-off. Run `pass5` is
-the RTL of commit `2c41ef6` on the flow and power grid of commit `d7cd0f0`. The routed and
-sign-off figures of run `pass2-base` come from the RTL of commit `0f29bb8`,
-before the timing and output FIFO changes.
+RTL is the frozen RTL; the RTL changes since gave the same figures in CI
+(commit `b4290c4`). Run `pass6` is the RTL of commit `2c41ef6` on the flow of
+commit `d7b702c`, built from synthesis through detailed routing, GDS and
+sign-off for the base, and through global routing for the final revision
+(`runs/pass6.rst`). Run `hcs-base` is the RTL of commit `a41de9c`, placed on
+the same flow. Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
+`runs/pass4.rst`).
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
@@ -56,24 +59,24 @@ before the timing and output FIFO changes.
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 19 of 20, final 30 of 30 and 18 of 20; the survivors are discussed in the Verification section of `doc/plan.rst` | `make ci` |
 | Coverage | 90% of lines and branches | base 98.0% and 98.0%, final 99.0% and 99.2% | `make ci` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -272.7 ps (sign-off timing report), -193.4 ps after the ECO stage's repair, before its routing; on the current RTL: base placed -595.9 ps, global route -323.4 ps, final revision placed -568.9 ps, global route -397.0 ps | `pass4-base`, `pass4-eco`, `pass5` |
-| Hold | 8 ps uncertainty | routed base -55.7 ps at SS, -32.4 ps at FF; +10.0 ps after the ECO stage's repair, before its routing | `pass4-base`, `pass4-eco` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns); final revision at global route -330.5 ps; placed base -396.3 ps on the RTL of `a41de9c` (was -595.9 ps) | `pass6`, `hcs-base` |
+| Hold | 8 ps uncertainty | routed base -1.0 ps at SS and -1.6 ps at FF in mission mode, -3.6 ps at FF in shift mode (sign-off) | `pass6-base` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
-| Port register skew | 5% of the period (44.4 ps) | every interface within on the routed base (link -25.1 ps, stream -22.9 ps at SS) and after the clock tree stage of both revisions on the current RTL | `pass4-base`, `pass5` |
-| Utilization | 52% final, about 48% base | final 51.8%, base 44.3% (open) | `pass3` |
+| Port register skew | 5% of the period (44.4 ps) | every interface within on the routed base (link 34.9 ps, stream 32.1 ps, ring 3.3 ps at SS) and after the clock tree stage of the final revision | `pass6` |
+| Utilization | 52% final, about 48% base | final 51.8%, base 44.4% (open) | `pass6` |
 | Outline | 1.4:1, long west and east edges | 233.982 by 327.510 um core | `place-234` |
 | Same outline, pins and macros | script finds every final pin and macro at the base's place | 750 pins and 18 macros matched | `place-234` |
-| SLVT | at most 25% of cells | base 2.2%, final 1.8% after the clock tree stage | `pass3` |
-| Size | about 50,000 instances (lock ceiling 100,000) | base 141,236 cells synthesized and 160,748 placed, final 171,225 and 189,403 (open) | `pass3` |
+| SLVT | at most 25% of cells | base 1.9%, final 1.2% after the clock tree stage | `pass6` |
+| Size | about 50,000 instances (lock ceiling 100,000) | base 142,117 cells synthesized and 161,151 placed, final 171,784 and 189,187 (open) | `pass6` |
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the placed netlist of both revisions | `make scan-sim` |
-| Routing | M2 to M7, no overflow | base detailed routing without a violation after 8 iterations (1 h 58 min at 8 threads); global route without overflow on both revisions of the current RTL | `pass4-base`, `pass5` |
-| Sign-off run, base | `signoff run` in full | pass: size, design, bench, coverage, mutants, structure, gatesim, grid, placement, power, corners, drc, and equiv and crossings after their fixes; the run was still in its timing checks when the record was written; see `runs/pass4.rst` | `pass4-base` |
-| Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | structure passes; equiv passes against the layout's own synthesis; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass4-base` |
-| Slew | Liberty and SDC limits | 340 pins over at SS, 139 at FF: the scan control trees, which the flow's repair does not see under case analysis (the ECO stage now repairs them, in no run yet), and some output FIFO and counter registers | `pass4-base` |
-| DRC | no rule beyond a stock block's | every judged rule passes on the routed base (159 of 792 windows) | `pass4-base` |
-| Power | sign-off on the workload | passes (an estimate: the macros count only their Liberty and stated power) | `pass4-base` |
+| Routing | M2 to M7, no overflow | base detailed routing without a violation after 8 iterations (49 min at 10 threads); final revision globally without overflow | `pass6` |
+| Sign-off run, base | `signoff run` in full | pass: size, design, bench, structure, coverage, equiv, placement, rtl, gatesim, crossings, mutants, grid, drc, lvs, parasitics, corners, macros, power; open: slack, electrical; the other checks had not ended when the record was written | `pass6-base` |
+| Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass6-base` |
+| Slew | Liberty and SDC limits | 671 pins on 227 nets over at SS, 313 at FF, worst 0.547 ns on high-fanout nets of the placement's buffers; the scan control trees are clean since commit `cff9d45` | `pass6-base` |
+| DRC | no rule beyond a stock block's | every judged rule passes on the routed base (159 of 792 windows) | `pass6-base` |
+| Power | sign-off on the workload | passes (an estimate: the macros count only their Liberty and stated power) | `pass6-base` |
 | Static IR drop | 3% per rail | 3.90% VDD, 3.88% VSS at the output FIFO macros (estimate); the grid of commit `d7cd0f0` is not yet in a routed run | `pass2-base` |
-| LVS | sign-off | 122 shorts from the capped routing, VDD to VSS among them | `pass2-base` |
+| LVS | sign-off | passes on the routed base (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `pass6-base` |
 
 ## What is closed and what is open
 
@@ -93,30 +96,37 @@ Closed:
 - The base revision of the frozen RTL routed in detail without a violation,
   streamed to GDS and judged by the full `signoff run`, with DRC clean on the
   judged rules (`runs/pass4.rst`).
-- The rtl check on the current RTL: it passes on the synthesized base after
-  commit `2c41ef6`.
+- The base revision of the current RTL routed in detail without a violation,
+  with hold repaired at global route, streamed to GDS and judged by the
+  `signoff run`: DRC, LVS, the rtl check, equivalence and crossings pass
+  (`runs/pass6.rst`).
 
 Open (also in `signoff/pending`):
-- Setup timing. The routed base misses by 272.7 ps, and the ECO stage's repair
-  took it to -193.4 ps before its routing. The walker's position loop is the
-  worst path, after eight walker structures (`runs/walker-timing.rst`). The
-  current RTL places about 300 ps worse than the frozen RTL on the same flow
-  (run `pass5`), at the staging macro's read into the parser and the context
-  groups' read skip. The second is suspected to come from `-nordff`, unchecked.
-- The ECO stage exists (`flow/eco.tcl`) and repairs slew, setup and hold on the
-  routed database, but its routing has not yet finished in any run.
-- Slew: 340 pins over at SS on the routed base, most on the scan control
-  trees, which the ECO stage now repairs.
-- Detailed routing, GDS and sign-off of the final revision, and of the current
-  RTL on both revisions. Both are routed globally without overflow (run
-  `pass5`). A detailed route of the base takes about 2 hours 20 minutes at 8
-  threads and 26 GB.
-- The timing, clock, electrical, IR, LVS and rtl verdicts of the sign-off run
-  of run `pass4-base`, which had not ended when the record was written.
-- Static IR drop of 3.9% against 3% in run `pass2-base`. The grid now carries
-  denser M8 and M9 straps and a grid of its own over the output FIFO macros,
-  which no routed run has yet.
-- Size: about 141,000 cells against the plan's 50,000, because flip-flop
+- Setup timing. The routed base misses by 255.0 ps at the staging bank select
+  through the header CRC trees and by 251.4 ps at the decoder link's head to
+  the packer group's read skip. Commit `a41de9c` moves the CRC trees ahead of
+  the bank select, which took the placed base from -595.9 to -396.3 ps (run
+  `hcs-base`); it is not yet routed. The placed target of -44 ps is missed
+  after the walker structures (`runs/walker-timing.rst`), the timing
+  restructuring, the placement settings and this change. The worst placed
+  paths are now the staging select's buffer tree into the parser, the
+  packer's head to its byte stage and the register block's codeword counters.
+- The ECO stage exists (`flow/eco.tcl`) but has not run to the end on any
+  routed database. With hold repaired at global route, run `pass6-base` was
+  finished without it (`USR_ECO=0`).
+- Slew: 671 pins over at SS on the routed base, on high-fanout nets of the
+  placement's buffers. The flow's own repair at global route saw 73, which is
+  not yet explained.
+- Shift mode: the ring reset synchronizer's removal check misses by 19.4 ps,
+  and one scan output misses its mission-mode output budget by 101.2 ps.
+- Detailed routing, GDS and sign-off of the final revision. Its global route
+  is clean (run `pass6-fcs`). Its detailed route was killed by the kernel for
+  lack of memory beside the base's sign-off run.
+- The clocks, sdc, constrained, exceptions, levels, goals, faults, record,
+  routing, antenna and IR verdicts of run `pass6-base`, which had not ended
+  when the record was written.
+- Static IR drop of 3.9% against 3% in run `pass2-base`, on the old grid.
+- Size: about 142,000 cells against the plan's 50,000, because flip-flop
   storage is twice the planned 15,000 registers, and the final revision is 17%
   larger than the base rather than 8%, so the base places at 44% in the shared
   outline.
@@ -153,9 +163,9 @@ needs Debian's `rumur`.
 | `make bench REV=base` | the testbench of one revision under `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (outside CI) |
-| `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-routed-`, `flow-eco-`, `flow-final-` go further) |
+| `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; `USR_ECO=0` leaves the ECO stage out) |
 | `make scan-sim REV=base` | shifts every scan chain of the placed netlist |
 | `make xcheck REV=base` | four-state check of the control outputs after reset |
 | `make views REV=base` | hand-off views of one revision |
 
-`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `4daa7e3` with an empty HOME it took 58 minutes on this machine, beside place-and-route jobs (25 minutes for commit `3f5a0e0` on an idle machine).
+`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `b4290c4` with an empty HOME it took 30 minutes, beside a sign-off run and a detailed route.
