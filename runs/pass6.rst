@@ -130,6 +130,11 @@ route. The worst paths are the staging bank select to the parser's header CRC
    stream  core_clk  slow         316     620.5     -12.2      32.1      32.1      44.4  within
    ring    rng_clk   slow          98     129.7      -3.2       3.3       3.3     200.0  within
 
+The project's own checks on the placed base of run pass6 pass: the scan shift
+simulation (``make scan-sim``, 16 chains, each bit of each chain checked) and
+the target checks (``make flow-check-base``, all targets met, 32,667 scan
+cells in 16 chains).
+
 Sign-off of the base
 --------------------
 
@@ -162,6 +167,17 @@ this record was written:
    * - electrical
      - open, 7 of 13 items
      - slew only, see below
+   * - sdc
+     - pass
+     - 21 of 21
+   * - ir
+     - pass on every item
+     - 1.12% on VDD (7.86 mV) and 1.31% on VSS (9.14 mV), fed over the 22 pin
+       shapes of each net on M9; fails only on its stale pending row
+       ``usr:ir``, which is removed
+   * - clocks
+     - open, 13 of 16 items
+     - see below
 
 .. code-block:: text
 
@@ -177,14 +193,33 @@ Hold is within 4 ps everywhere, where run pass4-base missed by 55.7 ps. None
 of the 671 slew misses at SS lies on the scan control trees any more, which
 gave the worst 1.7 ns in run pass4-base. They sit on 227 nets, most of them
 high-fanout nets of the placement's buffers. The worst is the decoder link's
-``read_bank[0]`` select, whose BUFx5 drives 47 loads. The global route
-stage's repair found only 73 slew misses on the same design, and the flow's
-and the sign-off's parasitics of that net agree (38.6 fF), so the difference
-lies elsewhere and is not yet explained.
+``read_bank[0]`` select, whose BUFx5 drives 56 loads on 38.6 fF of wire
+(66 to 77 fF in all). The global route stage's repair found only 73 slew misses.
+The flow's own timer, given the final stage's extracted parasitics, counts 673,
+so the flow and the sign-off agree on the routed design. The misses appear
+between the global route's estimate and the detailed routes. The ECO stage's
+repair on the extracted parasitics is meant for them, and a slew margin on the
+repair at global route would act earlier. Neither was run.
 
-The clocks, sdc, constrained, exceptions, levels, goals, faults, record,
-frozen and rebuilt checks were still in the run's timing audits, and routing,
-antenna and ir in a second run of their own, when this record was written.
+The clocks check finds two port registers over the skew limit and slow
+clock edges behind some clock gates:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.047355 ns (at most 0.044444), u_link_rx.g_entry[39].info[25]$_DFF_P_/CLK at 0.6679, mean 0.6205; 2 of 644 port registers over
+   fail slew/func/TT: 201.48 ps (at most 60), u_regs.g_cw[48].count[12]$_DFF_P_/CLK; 1058 of 32679 pins over
+
+The project's skew script takes only the registers wired straight to a port
+(614 on ``core_clk``) and reads 34.9 ps. The sign-off takes 644, and the two
+over the limit lie among the ones the script leaves out. The worst clock slew
+lies behind the clock gate of ``u_regs.g_cw[48]``, whose gated net carries a
+BUFx16f named ``wire41678``, a buffer from a repair step rather than from the
+tree builder. Which step put it there was not traced.
+
+The constrained, exceptions, levels, goals, faults, record, frozen and rebuilt
+checks were still in the run's timing audits, and routing and antenna in a
+second run of their own (``--only routing,antenna,ir``, whose ir result
+matches), when this record was written.
 
 Placed timing of the current RTL
 --------------------------------

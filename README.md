@@ -13,7 +13,7 @@ at 1.125 GHz with 18 SRAM macros, built in two revisions from one source tree:
 **The block is not signed off.** The RTL of both revisions is complete, passes
 its testbench at one beat per cycle and is frozen. The base revision of the
 current RTL has been routed in detail without a violation, streamed to GDS and
-judged by the `signoff run` (run `pass6-base`): DRC on every judged rule, LVS,
+judged by the `signoff run` (run `pass6-base`): DRC on every judged rule, LVS, IR drop,
 structure, equivalence, crossings, the rtl check, the bench on the routed
 netlist, placement, grid, power and corners pass, hold misses by under 4 ps,
 and setup misses by 255 ps. The final revision has been through global
@@ -62,7 +62,7 @@ the same flow. Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
 | Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns); final revision at global route -330.5 ps; placed base -396.3 ps on the RTL of `a41de9c` (was -595.9 ps) | `pass6`, `hcs-base` |
 | Hold | 8 ps uncertainty | routed base -1.0 ps at SS and -1.6 ps at FF in mission mode, -3.6 ps at FF in shift mode (sign-off) | `pass6-base` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
-| Port register skew | 5% of the period (44.4 ps) | every interface within on the routed base (link 34.9 ps, stream 32.1 ps, ring 3.3 ps at SS) and after the clock tree stage of the final revision | `pass6` |
+| Port register skew | 5% of the period (44.4 ps) | routed base: 2 of 644 port registers over in the sign-off (47.4 ps at a link entry register); the project's script, which takes only registers wired straight to a port, reads link 34.9 ps, stream 32.1 ps, ring 3.3 ps | `pass6` |
 | Utilization | 52% final, about 48% base | final 51.8%, base 44.4% (open) | `pass6` |
 | Outline | 1.4:1, long west and east edges | 233.982 by 327.510 um core | `place-234` |
 | Same outline, pins and macros | script finds every final pin and macro at the base's place | 750 pins and 18 macros matched | `place-234` |
@@ -70,12 +70,12 @@ the same flow. Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
 | Size | about 50,000 instances (lock ceiling 100,000) | base 142,117 cells synthesized and 161,151 placed, final 171,784 and 189,187 (open) | `pass6` |
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the placed netlist of both revisions | `make scan-sim` |
 | Routing | M2 to M7, no overflow | base detailed routing without a violation after 8 iterations (49 min at 10 threads); final revision globally without overflow | `pass6` |
-| Sign-off run, base | `signoff run` in full | pass: size, design, bench, structure, coverage, equiv, placement, rtl, gatesim, crossings, mutants, grid, drc, lvs, parasitics, corners, macros, power; open: slack, electrical; the other checks had not ended when the record was written | `pass6-base` |
+| Sign-off run, base | `signoff run` in full | pass: size, design, bench, structure, coverage, equiv, placement, rtl, gatesim, crossings, mutants, grid, drc, lvs, parasitics, corners, macros, power, sdc, ir; open: slack, electrical, clocks; the other checks had not ended when the record was written | `pass6-base` |
 | Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass6-base` |
 | Slew | Liberty and SDC limits | 671 pins on 227 nets over at SS, 313 at FF, worst 0.547 ns on high-fanout nets of the placement's buffers; the scan control trees are clean since commit `cff9d45` | `pass6-base` |
 | DRC | no rule beyond a stock block's | every judged rule passes on the routed base (159 of 792 windows) | `pass6-base` |
 | Power | sign-off on the workload | passes (an estimate: the macros count only their Liberty and stated power) | `pass6-base` |
-| Static IR drop | 3% per rail | 3.90% VDD, 3.88% VSS at the output FIFO macros (estimate); the grid of commit `d7cd0f0` is not yet in a routed run | `pass2-base` |
+| Static IR drop | 3% per rail | 1.12% VDD, 1.31% VSS on the grid of commit `d7cd0f0` (estimate: the macros count only their Liberty power) | `pass6-base` |
 | LVS | sign-off | passes on the routed base (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `pass6-base` |
 
 ## What is closed and what is open
@@ -96,6 +96,8 @@ Closed:
 - The base revision of the frozen RTL routed in detail without a violation,
   streamed to GDS and judged by the full `signoff run`, with DRC clean on the
   judged rules (`runs/pass4.rst`).
+- Static IR drop: 1.12% on VDD and 1.31% on VSS on the routed base with the
+  grid of commit `d7cd0f0` (run `pass6-base`).
 - The base revision of the current RTL routed in detail without a violation,
   with hold repaired at global route, streamed to GDS and judged by the
   `signoff run`: DRC, LVS, the rtl check, equivalence and crossings pass
@@ -115,17 +117,20 @@ Open (also in `signoff/pending`):
   routed database. With hold repaired at global route, run `pass6-base` was
   finished without it (`USR_ECO=0`).
 - Slew: 671 pins over at SS on the routed base, on high-fanout nets of the
-  placement's buffers. The flow's own repair at global route saw 73, which is
-  not yet explained.
+  placement's buffers. The repair at global route saw 73 on its estimate, and
+  the flow's timer counts 673 on the extracted routes, so they come with
+  detailed routing. The ECO stage is meant to repair them.
 - Shift mode: the ring reset synchronizer's removal check misses by 19.4 ps,
   and one scan output misses its mission-mode output budget by 101.2 ps.
 - Detailed routing, GDS and sign-off of the final revision. Its global route
   is clean (run `pass6-fcs`). Its detailed route was killed by the kernel for
   lack of memory beside the base's sign-off run.
-- The clocks, sdc, constrained, exceptions, levels, goals, faults, record,
-  routing, antenna and IR verdicts of run `pass6-base`, which had not ended
-  when the record was written.
-- Static IR drop of 3.9% against 3% in run `pass2-base`, on the old grid.
+- Clocks: two port registers over the skew limit (47.4 ps against 44.4 ps),
+  and clock slew up to 201.5 ps against 60 ps at TT on 1,058 clock pins behind
+  clock gates.
+- The constrained, exceptions, levels, goals, faults, record, frozen, rebuilt,
+  routing and antenna verdicts of run `pass6-base`, which had not ended when
+  the record was written.
 - Size: about 142,000 cells against the plan's 50,000, because flip-flop
   storage is twice the planned 15,000 registers, and the final revision is 17%
   larger than the base rather than 8%, so the base places at 44% in the shared
