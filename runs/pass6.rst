@@ -214,7 +214,9 @@ The project's skew script takes only the registers wired straight to a port
 over the limit lie among the ones the script leaves out. The worst clock slew
 lies behind the clock gate of ``u_regs.g_cw[48]``, whose gated net carries a
 BUFx16f named ``wire41678``, a buffer from a repair step rather than from the
-tree builder. Which step put it there was not traced.
+tree builder. It is absent from the placed database and present after the
+clock tree stage, whose timing repair is therefore the likely source. The
+stage's log was not traced further.
 
 The constrained, exceptions, levels, goals, faults, record, frozen and rebuilt
 checks were still in the run's timing audits, and routing and antenna in a
