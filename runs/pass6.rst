@@ -140,8 +140,7 @@ Sign-off of the base
 
 ``signoff run signoff/usr.toml -D rev=base -j 6`` ran on the final database
 and GDS of run pass6-base, from the worktree of commit ``d7b702c``, whose RTL
-and synthesized netlist are those of the layout. The checks that had ended when
-this record was written:
+and synthesized netlist are those of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -167,9 +166,15 @@ this record was written:
    * - electrical
      - open, 7 of 13 items
      - slew only, see below
-   * - sdc
+   * - sdc, constrained, exceptions, goals
      - pass
-     - 21 of 21
+     - sdc 21 of 21, constrained 19 of 19
+   * - routing
+     - pass on every item
+     - fails only on its pending row, which now names the final revision
+   * - record
+     - fail
+     - ``runs/signoff.csv`` has no row (see below)
    * - ir
      - pass on every item
      - 1.12% on VDD (7.86 mV) and 1.31% on VSS (9.14 mV), fed over the 22 pin
@@ -218,10 +223,21 @@ tree builder. It is absent from the placed database and present after the
 clock tree stage, whose timing repair is therefore the likely source. The
 stage's log was not traced further.
 
-The constrained, exceptions, levels, goals, faults, record, frozen and rebuilt
-checks were still in the run's timing audits, and routing and antenna in a
-second run of their own (``--only routing,antenna,ir``, whose ir result
-matches), when this record was written.
+The run ended after 1 hour 56 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL usr-base (not signed off): 20 passed; failed: rtl, routing, ir, lvs, record; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The routing check passes on every item (no router marker, open, short or wire
+outside the die) and, like rtl, ir and lvs, fails only on a pending row with
+nothing left under it. That row now names the final revision alone
+(``usr-fcs:routing``). The record check fails because ``runs/signoff.csv``
+has no row yet. It is written by a full run with ``--record``, which this run
+was not, so it stands as a pending row. The constrained, exceptions and goals checks pass.
+Lock is not applicable because the worktree has no copy of the locked limits
+beside it. In the main checkout ``signoff run --only lock`` passes. The kit
+states no antenna rules, so that check has nothing to judge.
 
 Placed timing of the current RTL
 --------------------------------
