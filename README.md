@@ -13,11 +13,12 @@ at 1.125 GHz with 18 SRAM macros, built in two revisions from one source tree:
 **The block is not signed off.** The RTL of both revisions is complete, passes
 its testbench at one beat per cycle and is frozen. The base revision of the
 current RTL has been routed in detail without a violation, streamed to GDS and
-judged by the full `signoff run` (run `pass6-base`): DRC on every judged rule, LVS, routing, IR drop,
-structure, equivalence, crossings, the rtl check, the bench on the routed
-netlist, placement, grid, power and corners pass, hold misses by under 4 ps,
-and setup misses by 255 ps. The final revision has been through global
-routing only. Every miss stands in `signoff/pending` with its figure.
+judged by the full `signoff run` (run `pass6-base`). DRC on every judged rule,
+LVS, routing, IR drop, structure, equivalence, crossings, the rtl check, the
+bench on the routed netlist, placement, grid, power and corners pass. Setup
+misses by 255 ps, hold by under 4 ps, and the slew and clock checks stay open.
+The final revision has been through global routing only. Every miss stands in
+`signoff/pending` with its figure.
 
 ## RTL freeze
 
