@@ -121,7 +121,9 @@ from -32.4 to -1.6 ps at the fast one, so the repair at global route took the
 place of the ECO stage's hold repair. Setup is 1.5 ps better than at global
 route. The worst paths are the staging bank select to the parser's header CRC
 (-255.0 ps) and the decoder link's head to the packer group's read skip
-(-251.4 ps). Every port register is within the skew limit on the routed trees:
+(-251.4 ps). The project's skew script puts every port register that it takes
+within the limit on the routed trees (the sign-off, which takes more, finds two
+over, see below):
 
 .. code-block:: text
 

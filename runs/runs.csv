@@ -72,7 +72,8 @@ pass6-base,2026-12-23,cff9d45 (RTL of 2c41ef6),base,detailed placement,-595.9,-7
 pass6-base,2026-12-23,cff9d45 (RTL of 2c41ef6),base,clock tree,-435.1,-644.3,-2.0,,,,,182155 cells; SLVT 1.9%; scan trees end in a port buffer; port registers within skew
 pass6-base,2026-12-23,c80462b (RTL of 2c41ef6),base,global route,-256.5,-653.5,8.8,0,,,,repair at global route (-324.3 ps and hold -25.6 ps before it)
 pass6-base,2026-12-23,c80462b (RTL of 2c41ef6),base,detailed route,,,,,0,,,router clean after 8 iterations in 49 min at 10 threads; 2017512 um of wire
-pass6-base,2026-12-23,d7b702c (RTL of 2c41ef6),base,final (extracted),-255.0,-701.4,-1.0,,,,,ECO stage left out; hold -1.6 ps at the fast corner; port registers within skew
+pass6-base,2026-12-23,d7b702c (RTL of 2c41ef6),base,final (extracted),-255.0,-701.4,-1.0,,,,,ECO stage left out; hold -1.6 ps at the fast corner; port registers within skew by the project script; sign-off finds 2 of 644 over (47.4 ps)
 pass6-fcs,2026-12-23,cff9d45 (RTL of 2c41ef6),fcs,detailed placement,-568.9,-406.9,-11.6,,,28753,51.8%,189187 cells
 pass6-fcs,2026-12-23,cff9d45 (RTL of 2c41ef6),fcs,clock tree,-399.1,-375.3,2.2,,,,,210537 cells; SLVT 1.2%; port registers within skew
 pass6-fcs,2026-12-23,c80462b (RTL of 2c41ef6),fcs,global route,-330.5,-428.9,4.9,0,,,,repair at global route (-394.1 ps and hold -41.9 ps before it)
+hcs-base,2026-12-23,a41de9c,base,detailed placement,-396.3,-470.7,-11.9,,,24562,44.2%,160345 cells; header CRC per staging bank
