@@ -355,3 +355,17 @@ Utilization                     44.4%           44.2%
 The worst path still starts at a bank select copy, now into the registered
 beat itself through the select's buffer tree. Run hcs-base was not taken past
 detailed placement.
+
+What was not run
+----------------
+
+- Detailed routing of the final revision. The first attempt was killed by the
+  kernel for lack of memory in its first iteration, beside the base's sign-off
+  run. The second was still running when this record was written, with
+  82,867 violations after its first iteration. Its GDS and sign-off were not
+  run.
+- The ECO stage, on any database of this run.
+- Routing of the RTL of commit ``a41de9c`` (run hcs-base stops at detailed
+  placement), and any run of the final revision on it.
+- A sign-off run with ``--record``, so the record check has no row to compare.
+- The hand-off views (``make views``) of the routed base.
