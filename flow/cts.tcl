@@ -39,6 +39,137 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none \
     -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# Split long clock nets behind the clock gates
+# Each channel's 32 codeword counter bits share one clock gate, but the placer spreads them along
+# the 32 read multiplexers, up to 360 um apart. The tree builder gives such a gate four leaves of
+# 6 to 12 flip-flops that span up to 150 um. In the sign-off of run pass6-base 1,058 clock pins
+# were over the 60 ps clock slew limit at TT, 921 of them on u_regs counters, and the flow's timer
+# counts 749 over 60 ps at the slow corner right after this tree is built. A gated clock net whose
+# loads span more than 30 um (width plus height) is cut in halves across its longer side until
+# each part fits, and each part gets a copy of the net's buffer beside it, driven from the same
+# input, so that the number of levels stays the same. A net fed straight from a clock gate is left
+# alone, so that no gate gets more load, and the ungated register tree is not touched. Measured on
+# the placed base of RTL a41de9c at the slow corner: 0 pins over 60 ps (worst 48.2 ps) against
+# 749, and the same 300.2 ps worst setup skew as without the split. A limit of 40 um left 10 pins
+# over; splitting without these two exclusions raised the skew to 623 ps through the walker's
+# gates.
+proc span_of {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+                 [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_by_span {items limit} {
+    lassign [span_of $items] width height
+    if {[llength $items] <= 2 || $width + $height <= $limit} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_by_span [lrange $sorted $half end] $limit]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# A clock net is gated if a clock gate drives it through buffers alone
+proc gated_net {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+proc split_gated_pass {limit} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set input [[$driver findITerm A] getNet]
+        if {$input eq "NULL"} continue
+        set feeder [net_driver $input]
+        if {$feeder eq "" || ![string match BUF* [[$feeder getMaster] getName]]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set box [$iterm getBBox]
+            lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        }
+        if {[llength $loads] < 3} continue
+        lassign [span_of $loads] width height
+        if {$width + $height > $limit && [gated_net $net]} {
+            lappend found [list $driver $net $input $loads]
+        }
+    }
+    set added 0
+    foreach entry $found {
+        lassign $entry inst net input loads
+        set index 0
+        foreach group [split_by_span $loads $limit] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+            if {$index == 0} {
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+            } else {
+                set name "[$inst getName]_split_$index"
+                while {[$block findInst $name] ne "NULL"} {
+                    append name _
+                }
+                set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+                set branch [odb::dbNet_create $block ${name}_net]
+                $branch setSigType CLOCK
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                foreach item $group {
+                    set iterm [lindex $item 2]
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+                [$buffer findITerm A] connect $input
+                [$buffer findITerm Y] connect $branch
+                incr added
+            }
+            incr index
+        }
+    }
+    return [list [llength $found] $added]
+}
+
+set split_limit [expr {30 * $dbu}]
+for {set pass 1} {$pass <= 8} {incr pass} {
+    lassign [split_gated_pass $split_limit] split_nets split_buffers
+    puts "USR cts: pass $pass split $split_nets gated clock nets longer than 30 um, $split_buffers buffers added"
+    if {!$split_nets} break
+}
+if {$split_nets} {
+    error "USR cts: gated clock nets still longer than 30 um after 8 passes"
+}
+
 # Find the leaves of the register tree
 # A leaf is a tree buffer that drives flip-flops and reaches core_clk through buffers alone, so a
 # pin hung on it is never gated.
@@ -295,4 +426,21 @@ report_clock_skew -hold >> $reports/cts_skew.rpt
 report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded > $reports/cts_setup_slow.rpt
 report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded > $reports/cts_hold_fast.rpt
 report_slack "final"
+
+# Count the clock pins over the sign-off's clock slew limit at the slow corner
+# The limit is 60 ps at TT, and the slow corner reads higher, so this count is an upper bound.
+set over 0
+set worst 0
+foreach pin [all_registers -clock_pins] {
+    foreach transition {rise fall} {
+        set slew [get_property $pin slew_max_$transition]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 60} {
+        incr over
+    }
+}
+puts [format "USR cts: %d register clock pins over 60 ps at the slow corner, worst %.1f ps" $over $worst]
 source [file dirname [info script]]/port_skew.tcl
