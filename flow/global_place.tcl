@@ -160,12 +160,48 @@ proc stitch {index cells} {
     puts "USR scan: chain $index has [llength $cells] cells"
 }
 
-set core_units [serpentine [dict get $units core_clk]]
-set chain_count 15
-set length [expr {int(ceil([llength $core_units] / double($chain_count)))}]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $length}]
-    stitch $chain [concat {*}[lrange $core_units $first [expr {$first + $length - 1}]]]
+# Cut the core_clk cells into strips that start and end at the south edge
+# The cells are cut by x into 15 strips of equal count, west to east. Each chain runs north
+# through the western half of its strip in rows of 10 um and back south through the eastern
+# half, so that both its scan_in and its scan_out net end at the south edge, where the scan
+# ports are. Cut into bands from the south instead (run pass6-base), the northernmost chain
+# ended 300 um from its port, and scan_out[14] missed its mission-mode output budget by 101.2 ps
+# in the sign-off of that run.
+proc rows {units direction} {
+    set keyed {}
+    foreach unit $units {
+        lassign $unit x y
+        set band [expr {int($y / 10.0)}]
+        set key [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list [expr {$direction * $band}] $key $unit]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend ordered [lindex $entry 2 2]
+    }
+    return $ordered
+}
+
+proc strips {units count} {
+    set sorted [lsort -real -index 0 $units]
+    set total [llength $sorted]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {int(round($chain * $total / double($count)))}]
+        set last [expr {int(round(($chain + 1) * $total / double($count))) - 1}]
+        set strip [lrange $sorted $first $last]
+        set half [expr {[llength $strip] / 2}]
+        set north [rows [lrange $strip 0 [expr {$half - 1}]] 1]
+        set south [rows [lrange $strip $half end] -1]
+        lappend chains [concat {*}$north {*}$south]
+    }
+    return $chains
+}
+
+set chain 0
+foreach cells [strips [dict get $units core_clk] 15] {
+    stitch $chain $cells
+    incr chain
 }
 stitch 15 [concat {*}[serpentine [dict get $units rng_clk]]]
 puts "USR scan: [llength $second_stages] synchronizer second stages follow their first"
