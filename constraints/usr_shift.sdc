@@ -38,7 +38,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_inputs [concat [get_ports {dl_* pb_* core_rst_n} -filter "direction == input"] [get_ports $core_scan_in]]
+set core_inputs [concat [get_ports {dl_* pb_*} -filter "direction == input"] [get_ports $core_scan_in]]
 set core_outputs [concat [get_ports {dl_* pb_*} -filter "direction == output"] [get_ports $core_scan_out]]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -47,12 +47,26 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Ports on rng_clk
 set ring_outside [at_mean_arrival rng_clk]
-set ring_inputs [get_ports {rng_in_* rng_rst_n scan_in[15]}]
+set ring_inputs [get_ports {rng_in_* scan_in[15]}]
 set ring_outputs [get_ports {rng_out_* scan_out[15]}]
 set_input_delay {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Resets
+# As in mission mode: both resets are asynchronous to the clocks and reach only their reset
+# synchronizers and the synchronizer's copies.
+set_input_delay 0 [get_ports {core_rst_n rng_rst_n}]
+# Bound core_rst_n to one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
+# Skip hold on core_rst_n because its release is retimed by the synchronizer.
+set_false_path -hold -from [get_ports core_rst_n]
+# Bound rng_rst_n to one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rng_rst_n]
+# Skip hold on rng_rst_n because its release is retimed by the synchronizer. Timed as a ring input
+# (run pass6-base), its removal check at the synchronizer missed by 19.4 ps.
+set_false_path -hold -from [get_ports rng_rst_n]
 
 # Domain crossings
 # Bound the functional paths from core_clk to rng_clk to one shift period. Scan chains never
