@@ -1,5 +1,5 @@
 # USR sign-off configuration
-include = "signoff/usr.limits.toml"
+include = ["signoff/usr.limits.toml", "signoff/usr-$rev.toml"]
 name = "usr-$rev"
 design = "designs/usr-$rev.json"
 
@@ -54,11 +54,6 @@ stage = "layout"
 reason = "the scan stage swaps every flip-flop for its scan twin and stitches the chains after global placement"
 
 # Structure
-[[allow]]
-what = "constant_output"
-names = ["pb_tuser[23]"]
-reason = "the base revision drives the FCS status bit low, as the interface specifies"
-
 [[allow]]
 what = "unread_input"
 names = ["dl_bytes[5]"]
