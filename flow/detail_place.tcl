@@ -20,12 +20,6 @@ puts "USR place: ports buffered, [llength [$block getInsts]] instances"
 # because the limits allow at most a quarter of the cells in SLVT.
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 estimate_parasitics -placement
-# A fanout limit of 24 splits the widest nets
-# In the sign-off of run pass6-base, 671 pins at SS were over the slew limit, on 116 nets; the
-# worst were nets of 34 to 56 loads driven by one buffer (net38930: 47 of the pins), whose
-# extracted slew was up to twice the placement estimate. The limit is the flow's, not the
-# constraints'.
-set_max_fanout 24 [current_design]
 repair_design
 puts "USR place: design repaired, [llength [$block getInsts]] instances"
 

@@ -37,12 +37,12 @@ write_db $build/global_routed_plain.odb
 # Repair slew and load on the global routes
 # The scan controls are freed, because under case analysis their trees carry no slew in the
 # timer, and the sign-off of run pass4-base found 1.7 ns there.
-# A 30% slew margin and the placement stage's fanout limit of 24 allow for detailed routing: in
-# run pass6-base this repair left 73 slew misses on the global routes, and the sign-off of the
-# extracted routes found 671 pins over at SS, where the placement estimate had read 30 to 90% of
-# the extracted slew.
+# A 30% slew margin allows for detailed routing: in run pass6-base this repair left 73 slew
+# misses on the global routes, and the sign-off of the extracted routes found 671 pins over at
+# SS, where the placement estimate had read 30 to 90% of the extracted slew. A fanout limit of 24
+# at placement, tried for the same misses, took the placed base from -396.3 to -466.8 ps and
+# doubled its TNS (run pass7-base), by buffering the walker's wide nets.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-set_max_fanout 24 [current_design]
 repair_design -slew_margin 30 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_route -start_incremental
