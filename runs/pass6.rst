@@ -241,6 +241,111 @@ Lock is not applicable because the worktree has no copy of the locked limits
 beside it. In the main checkout ``signoff run --only lock`` passes. The kit
 states no antenna rules, so that check has nothing to judge.
 
+The final revision
+------------------
+
+The final revision's third detailed route, started alone on the machine in
+the next session from the same global route, ended without a violation after
+nine iterations, in 56 minutes at 10 threads (peak 29.2 GB). The first had
+been killed by the kernel for lack of memory beside the base's sign-off run,
+and the second ended with the session.
+
+=========  ==========  =======
+iteration  violations  minutes
+=========  ==========  =======
+0          82,867      18
+1          18,627      16
+2          14,903      12
+3          754         6
+4          82          1
+5          22          0.4
+6          22          0.4
+7          1           2
+8          0           0
+=========  ==========  =======
+
+The wires are 1,937,434 um long with 2,493,598 vias. The final stage (without
+the ECO stage) and GDS followed:
+
+.. code-block:: text
+
+   USR final: slow corner setup WNS -366.2 ps, hold WNS 4.9 ps
+   USR final: fast corner setup WNS 75.9 ps, hold WNS -11.9 ps
+   USR final: setup TNS -468.7 ns
+   USR skew: 0 interface corners over the limit
+
+.. image:: pass6-fcs-routed.png
+   :width: 400
+
+``signoff run signoff/usr.toml -D rev=fcs -j 6 --record`` ran on that
+database and GDS from the worktree of commit ``d7b702c``, in 2 hours 19
+minutes, and wrote the first rows of ``runs/signoff.csv`` (25 figures of
+``usr-fcs``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL usr-fcs (not signed off): 18 passed; failed: size, rtl, structure, routing, ir, lvs; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Check
+     - Result
+     - Note
+   * - bench, design, coverage, equiv, gatesim, grid, mutants, crossings, drc, placement, parasitics, corners, power, exceptions, constrained, sdc, macros, goals
+     - pass
+     - drc on 159 of 792 windows, 101,900 markers in 18 rules that stock blocks break too
+   * - rtl, lvs, ir, routing
+     - pass on every item
+     - each fails only on its pending row, which that worktree still carried
+       and which is already gone from the main checkout (``usr-fcs:routing``
+       is removed now). IR drop: 1.05% on VDD and 1.34% on VSS.
+   * - size
+     - fail
+     - 155,820 cells, buffers and ties aside, against at most 150,000 (1.5
+       times the locked 100,000); the base passes
+   * - structure
+     - fail
+     - the base revision's ``[[allow]]`` entry for ``pb_tuser[23]`` matches
+       nothing, since the final revision drives that bit. Commit ``62651c2``
+       moves it to ``signoff/usr-base.toml``, and ``--only structure`` then
+       passes on this database and on the base's.
+   * - slack, clocks, electrical
+     - open
+     - below
+   * - record
+     - not applicable
+     - the run wrote the row that later runs are compared with
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.3662 ns, u_link_rx.grant_bank[0]$_SDFFE_PP0P_/QN to u_ctx.u_group_f.read_skip$_SDFF_PP0_/D; 6856 of 75677 endpoints miss, by 467.6 ns in all
+   fail output_setup/func/SS: -0.1227 ns, u_ofifo.g_side[0].held[0]$_DFF_P_/QN to scan_out[14]; 3 of 381 endpoints miss
+   fail hold/func/FF: -0.011916 ns, u_ctx.u_group_f.bank[2].ram_ce$_SDFF_PP0_/QN to u_ctx.u_group_f.bank[2].u_ram.u_macro/ce_in; 64 of 75677 endpoints miss
+   fail removal/shift/SS: -0.012574 ns, rng_rst_n to u_rng_reset_sync.stage2$_DFF_PN1_/SETN; 2 of 13 endpoints miss
+   fail hold/shift/FF: -0.013916 ns, u_ctx.u_group_f.bank[2].ram_ce$_SDFF_PP0_/QN to u_ctx.u_group_f.bank[2].u_ram.u_macro/ce_in; 84 of 75677 endpoints miss
+   fail slew/func/SS: 84 pins over; worst _209099_/A 0.4669 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.082896 ns (at most 0.044444), u_walker.step_table[220]$_DFF_P_/CLK at 0.4768, mean 0.5597; 4 of 646 port registers over
+   fail slew/func/TT: 188.65 ps (at most 60), u_regs.g_cw[30].count[22]$_DFF_P_/CLK; 1216 of 36726 pins over
+
+The final revision misses setup by 366.2 ps, on the decoder link's grant bank
+to the FCS context group's read skip, the same kind of path as the base's
+second worst. Hold misses by 11.9 ps at FF on the FCS group's macro enables.
+It has fewer slew misses than the base (84 pins at SS against 671). The clock
+slew misses behind the counters' gates are the same as the base's, and one
+port register, ``u_walker.step_table[220]``, is clocked 83 ps ahead of the
+port registers' mean. The project's skew script, which takes only registers
+wired straight to a port, puts every one within the limit (link 25.4 ps,
+stream 19.4 ps, ring 2.6 ps at the slow corner).
+
+The hand-off views of both routed revisions were written with ``make views``
+(``flow-views-base`` and ``flow-views-fcs``, with ``USR_ECO=0``): LEF, a
+Liberty model for each corner from a session of its own, netlist, SDC, SPEF
+for each corner and GDS. The models differ by corner as they should, for
+instance ``pb_tvalid``'s first clock-to-output entry is 764.0 ps in the slow
+model and 458.2 ps in the fast one (base). No top level has read them.
+
 Placed timing of the current RTL
 --------------------------------
 
@@ -359,13 +464,8 @@ detailed placement.
 What was not run
 ----------------
 
-- Detailed routing of the final revision. The first attempt was killed by the
-  kernel for lack of memory in its first iteration, beside the base's sign-off
-  run. The second was still running when this record was written, with
-  82,867 violations after its first iteration. Its GDS and sign-off were not
-  run.
 - The ECO stage, on any database of this run.
 - Routing of the RTL of commit ``a41de9c`` (run hcs-base stops at detailed
-  placement), and any run of the final revision on it.
-- A sign-off run with ``--record``, so the record check has no row to compare.
-- The hand-off views (``make views``) of the routed base.
+  placement); run pass7 takes it up for the base.
+- A sign-off run of the base with ``--record``, so ``runs/signoff.csv`` has
+  rows for the final revision only.
