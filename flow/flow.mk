@@ -81,7 +81,9 @@ $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_ROOT)/flow/eco.tcl
 	$(call flow_stage,$*,eco)
 
 # USR_ECO=0 leaves the ECO stage out, and the final stage then reads the routed database.
-USR_ECO ?= 1
+# It is the default, because the ECO stage has not yet run to its end on a routed database, and
+# runs pass6 and pass7 were finished without it; USR_ECO=1 puts it in.
+USR_ECO ?= 0
 FLOW_FINAL_INPUT = $(if $(filter 1,$(USR_ECO)),eco,route)
 
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$(FLOW_FINAL_INPUT).odb $(FLOW_ROOT)/flow/final.tcl
