@@ -77,3 +77,8 @@ pass6-fcs,2026-12-23,cff9d45 (RTL of 2c41ef6),fcs,detailed placement,-568.9,-406
 pass6-fcs,2026-12-23,cff9d45 (RTL of 2c41ef6),fcs,clock tree,-399.1,-375.3,2.2,,,,,210537 cells; SLVT 1.2%; port registers within skew
 pass6-fcs,2026-12-23,c80462b (RTL of 2c41ef6),fcs,global route,-330.5,-428.9,4.9,0,,,,repair at global route (-394.1 ps and hold -41.9 ps before it)
 hcs-base,2026-12-23,a41de9c,base,detailed placement,-396.3,-470.7,-11.9,,,24562,44.2%,160345 cells; header CRC per staging bank
+pass6-fcs,2026-12-23,d7b702c (RTL of 2c41ef6),fcs,detailed route,,,,0,0,,,0 router violations after 9 iterations (56 min at 10 threads; peak 29.2 GB); 1937434 um of wire
+pass6-fcs,2026-12-23,d7b702c (RTL of 2c41ef6),fcs,final (extracted),-366.2,-468.7,-11.9,,,,,hold at FF; slow-corner hold +4.9 ps; no ECO stage
+pass7-base,2026-12-23,d652194 (RTL of a41de9c),base,detailed placement,-466.8,-991.3,-12.2,,,24712,44.5%,162385 cells; fanout limit of 24 at placement (withdrawn)
+pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,detailed placement,-396.3,-467.6,-12.2,,,24550,44.2%,160274 cells; chains start and end at the south edge
+pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,clock tree,-211.0,-468.3,-58.5,,,,,183299 cells; SLVT 2.4%; gated clock nets split (2425 buffers); 110 clock pins over 60 ps at slow; port registers within skew
