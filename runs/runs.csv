@@ -82,3 +82,6 @@ pass6-fcs,2026-12-23,d7b702c (RTL of 2c41ef6),fcs,final (extracted),-366.2,-468.
 pass7-base,2026-12-23,d652194 (RTL of a41de9c),base,detailed placement,-466.8,-991.3,-12.2,,,24712,44.5%,162385 cells; fanout limit of 24 at placement (withdrawn)
 pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,detailed placement,-396.3,-467.6,-12.2,,,24550,44.2%,160274 cells; chains start and end at the south edge
 pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,clock tree,-211.0,-468.3,-58.5,,,,,183299 cells; SLVT 2.4%; gated clock nets split (2425 buffers); 110 clock pins over 60 ps at slow; port registers within skew
+pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,global route,-212.1,-360.5,9.5,0,,,,30% slew margin: 403 slew violations repaired with 738 buffers; 1678 hold buffers
+pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,detailed route,,,,0,0,,,0 router violations after 9 iterations (56 min at 10 threads); 1845753 um of wire
+pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,final (extracted),-204.8,-360.8,-10.5,,,,,hold at FF; slow-corner hold +7.1 ps; 2 data pins over the slew limit and 142 clock pins over 60 ps at slow (flow's timer)

@@ -8,17 +8,22 @@ them to the packet buffer on a 256-bit AXI4-Stream. It is one flat ASAP7 block
 at 1.125 GHz with 18 SRAM macros, built in two revisions from one source tree:
 `base`, and `fcs`, which adds an Ethernet FCS check on every packet PDU.
 
-![Base revision after detailed routing (run pass6-base)](runs/pass6-base-routed.png)
+![Base revision of the current RTL after detailed routing (run pass7-base)](runs/pass7-base-routed.png)
 
 **The block is not signed off.** The RTL of both revisions is complete, passes
-its testbench at one beat per cycle and is frozen. The base revision of the
-current RTL has been routed in detail without a violation, streamed to GDS and
-judged by the full `signoff run` (run `pass6-base`). DRC on every judged rule,
-LVS, routing, IR drop, structure, equivalence, crossings, the rtl check, the
-bench on the routed netlist, placement, grid, power and corners pass. Setup
-misses by 255 ps, hold by under 4 ps, and the slew and clock checks stay open.
-The final revision has been through global routing only. Every miss stands in
-`signoff/pending` with its figure.
+its testbench at one beat per cycle and is frozen. Both revisions of the RTL
+of commit `2c41ef6` have been routed in detail without a violation, streamed
+to GDS, given hand-off views and judged by the full `signoff run` (runs
+`pass6-base` and `pass6-fcs`). DRC on every judged rule, LVS, routing, IR
+drop, equivalence, crossings, the rtl check, the bench on the routed netlist,
+placement, grid, power and corners pass on both. Setup misses by 255 ps (base)
+and 366 ps (final), hold by up to 12 ps, and the slew and clock checks stay
+open; the final revision's netlist is also 4% over the cell ceiling. Run
+`pass7-base` takes the current RTL, with flow fixes for the clock slew, slew,
+scan output and reset removal misses, through detailed routing without a
+violation and GDS: setup -204.8 ps and hold -10.5 ps on the flow's timer,
+2 data pins over the slew limit (671 in run `pass6-base`), not yet judged by
+the sign-off. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -39,18 +44,19 @@ passes on the base synthesized after it and on the routed base of run
 bank ahead of the bank select, because the routed base's worst path ran
 through that select and the CRC trees (run `pass6-base`, -255.0 ps). Runs
 `pass3` and `pass4` predate all three changes, runs `pass5` and `pass6` have
-the first two, and run `hcs-base` has all three.
+the first two, and runs `hcs-base` and `pass7-base` have all three.
 
 ## Targets and results
 
 Figures come from the runs named beside them (records and the run table in
 `runs/`). Bench, mutant and coverage figures are from commit `bbdda23`, whose
 RTL is the frozen RTL; the RTL changes since gave the same figures in CI
-(commit `b4290c4`). Run `pass6` is the RTL of commit `2c41ef6` on the flow of
-commit `d7b702c`, built from synthesis through detailed routing, GDS and
-sign-off for the base, and through global routing for the final revision
-(`runs/pass6.rst`). Run `hcs-base` is the RTL of commit `a41de9c`, placed on
-the same flow. Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
+(commits `b4290c4` and `d8c87f3`). Run `pass6` is the RTL of commit `2c41ef6` on the flow of
+commit `d7b702c`, built from synthesis through detailed routing, GDS, views
+and the full sign-off for both revisions (`runs/pass6.rst`). Run `hcs-base`
+is the RTL of commit `a41de9c`, placed on the same flow. Run `pass7-base` is
+the RTL of commit `a41de9c` on the flow of commit `0b2fc1a`
+(`runs/pass7.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
 `runs/pass4.rst`).
 
 | Target | Requirement | Result | Run |
@@ -60,24 +66,27 @@ the same flow. Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 19 of 20, final 30 of 30 and 18 of 20; the survivors are discussed in the Verification section of `doc/plan.rst` | `make ci` |
 | Coverage | 90% of lines and branches | base 98.0% and 98.0%, final 99.0% and 99.2% | `make ci` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns); final revision at global route -330.5 ps; placed base -396.3 ps on the RTL of `a41de9c` (was -595.9 ps) | `pass6`, `hcs-base` |
-| Hold | 8 ps uncertainty | routed base -1.0 ps at SS and -1.6 ps at FF in mission mode, -3.6 ps at FF in shift mode (sign-off) | `pass6-base` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns), routed final revision -366.2 ps (sign-off, 6,856 endpoints, -467.6 ns); on the RTL of `a41de9c`, placed -396.3 ps and routed -204.8 ps (base, flow's timer on extracted parasitics, -360.8 ns) | `pass6`, `pass7-base` |
+| Hold | 8 ps uncertainty | routed base -1.0 ps at SS and -1.6 ps at FF in mission mode, -3.6 ps at FF in shift mode; routed final revision -11.9 ps at FF in mission mode, -13.9 ps in shift mode (sign-off); run `pass7-base` -10.5 ps at FF (flow's timer) | `pass6`, `pass7-base` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
-| Port register skew | 5% of the period (44.4 ps) | routed base: 2 of 644 port registers over in the sign-off (47.4 ps at a link entry register); the project's script, which takes only registers wired straight to a port, reads link 34.9 ps, stream 32.1 ps, ring 3.3 ps | `pass6` |
-| Utilization | 52% final, about 48% base | final 51.8%, base 44.4% (open) | `pass6` |
+| Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script, which takes only registers wired straight to a port, reads at most 34.9 ps (base) and 25.4 ps (final) | `pass6` |
+| Utilization | 52% final, about 48% base | final 51.8%, base 44.2% (open) | `pass6-fcs`, `pass7-base` |
 | Outline | 1.4:1, long west and east edges | 233.982 by 327.510 um core | `place-234` |
 | Same outline, pins and macros | script finds every final pin and macro at the base's place | 750 pins and 18 macros matched | `place-234` |
 | SLVT | at most 25% of cells | base 1.9%, final 1.2% after the clock tree stage | `pass6` |
-| Size | about 50,000 instances (lock ceiling 100,000) | base 142,117 cells synthesized and 161,151 placed, final 171,784 and 189,187 (open) | `pass6` |
+| Size | about 50,000 instances (lock ceiling 100,000, sign-off bar 150,000 without buffers and ties) | base 142,117 cells synthesized and 160,274 placed, final 171,784 and 189,187 (open); the sign-off's size check passes the base and fails the final revision at 155,820 | `pass6`, `pass7-base` |
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the placed netlist of both revisions | `make scan-sim` |
-| Routing | M2 to M7, no overflow | base detailed routing without a violation after 8 iterations (49 min at 10 threads); final revision globally without overflow | `pass6` |
-| Sign-off run, base | `signoff run` in full | pass: size, design, bench, structure, coverage, equiv, placement, rtl, gatesim, crossings, mutants, grid, drc, lvs, routing, parasitics, corners, macros, power, sdc, constrained, exceptions, goals, ir; open: slack, electrical, clocks; fail: record (no `runs/signoff.csv` row yet) | `pass6-base` |
+| Routing | M2 to M7, no overflow | detailed routing without a violation: base after 8 iterations (49 min at 10 threads), final after 9 (56 min); base of the current RTL after 9 (56 min) | `pass6`, `pass7-base` |
+| Sign-off run, base | `signoff run` in full | pass: size, design, bench, structure, coverage, equiv, placement, rtl, gatesim, crossings, mutants, grid, drc, lvs, routing, parasitics, corners, macros, power, sdc, constrained, exceptions, goals, ir; open: slack, electrical, clocks; fail: record (no `runs/signoff.csv` row for the base) | `pass6-base` |
+| Sign-off run, final | `signoff run` in full, with `--record` | pass: design, bench, coverage, equiv, gatesim, grid, mutants, crossings, drc, placement, parasitics, corners, power, exceptions, constrained, sdc, macros, goals, and every item of rtl, lvs, ir and routing; open: slack, electrical, clocks; fail: size, and structure on the base's constant-output entry (moved by commit `62651c2`, after which `--only structure` passes) | `pass6-fcs` |
 | Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass6-base` |
-| Slew | Liberty and SDC limits | 671 pins on 227 nets over at SS, 313 at FF, worst 0.547 ns on high-fanout nets of the placement's buffers; the scan control trees are clean since commit `cff9d45` | `pass6-base` |
-| DRC | no rule beyond a stock block's | every judged rule passes on the routed base (159 of 792 windows) | `pass6-base` |
+| Slew | Liberty and SDC limits | sign-off: 671 pins on 116 nets over at SS (base) and 84 pins (final), worst 0.547 ns on buffered nets of 34 to 56 loads; with the 30% margin at global route, 2 pins at the slow corner on the flow's timer (which also reads 671 on run `pass6-base`) | `pass6`, `pass7-base` |
+| Clock slew | 60 ps at TT | 1,058 clock pins over (base, up to 201.5 ps) and 1,216 (final, 188.7 ps), behind the codeword counters' clock gates; with the tree stage's split of long gated nets, 142 clock pins over 60 ps at the slow corner on the routed base against 1,563 in run `pass6-base` (flow's timer; not yet signed off) | `pass6`, `pass7-base` |
+| DRC | no rule beyond a stock block's | every judged rule passes on both routed revisions (159 of 792 windows) | `pass6` |
 | Power | sign-off on the workload | passes (an estimate: the macros count only their Liberty and stated power) | `pass6-base` |
-| Static IR drop | 3% per rail | 1.12% VDD, 1.31% VSS on the grid of commit `d7cd0f0` (estimate: the macros count only their Liberty power) | `pass6-base` |
-| LVS | sign-off | passes on the routed base (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `pass6-base` |
+| Static IR drop | 3% per rail | base 1.12% VDD and 1.31% VSS, final 1.05% and 1.34%, on the grid of commit `d7cd0f0` (estimate: the macros count only their Liberty power) | `pass6` |
+| LVS | sign-off | passes on both routed revisions (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `pass6` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for both routed revisions by `make views`, one Liberty model per corner, each from a session of its own | `pass6` |
 
 ## What is closed and what is open
 
@@ -90,51 +99,54 @@ Closed:
   stall, and coverage and the mutant bars pass on both.
 - Constraints for `func` and `shift`, the flow through detailed placement with
   scan chains on both revisions, and CI.
-- One pass of the base revision through detailed routing, GDS, the hand-off
-  views and the full `signoff run` (`runs/pass2.rst`).
-- Both revisions of the frozen RTL through global routing without overflow,
-  with every port register within the skew limit (`runs/pass3.rst`).
-- The base revision of the frozen RTL routed in detail without a violation,
-  streamed to GDS and judged by the full `signoff run`, with DRC clean on the
-  judged rules (`runs/pass4.rst`).
-- Static IR drop: 1.12% on VDD and 1.31% on VSS on the routed base with the
-  grid of commit `d7cd0f0` (run `pass6-base`).
-- The base revision of the current RTL routed in detail without a violation,
-  with hold repaired at global route, streamed to GDS and judged by the
-  `signoff run`: DRC, LVS, the rtl check, equivalence and crossings pass
+- Both revisions of the RTL of commit `2c41ef6` routed in detail without a
+  violation, streamed to GDS, given hand-off views and judged by the full
+  `signoff run`: DRC, LVS, routing, IR drop (at most 1.34%), the rtl check,
+  equivalence, crossings and the bench on the routed netlist pass on both
   (`runs/pass6.rst`).
+- The base revision of the current RTL (commit `a41de9c`) routed in detail
+  without a violation and streamed to GDS on the flow of commit `0b2fc1a`
+  (`runs/pass7.rst`); its sign-off is still to be run.
 
 Open (also in `signoff/pending`):
-- Setup timing. The routed base misses by 255.0 ps at the staging bank select
-  through the header CRC trees and by 251.4 ps at the decoder link's head to
-  the packer group's read skip. Commit `a41de9c` moves the CRC trees ahead of
-  the bank select, which took the placed base from -595.9 to -396.3 ps (run
-  `hcs-base`); it is not yet routed. The placed target of -44 ps is missed
-  after the walker structures (`runs/walker-timing.rst`), the timing
-  restructuring, the placement settings and this change. The worst placed
-  paths are now the staging select's buffer tree into the parser, the
-  packer's head to its byte stage and the register block's codeword counters.
+- Setup timing: -255.0 ps (base) and -366.2 ps (final) in the sign-off of run
+  `pass6`. Commit `a41de9c` moves the header CRC trees ahead of the staging
+  bank select; on it the routed base reads -204.8 ps on the flow's timer (run
+  `pass7-base`), with the walker's slot data to its step table now worst. The placed target of -44 ps is missed (best -299.6 ps on
+  the frozen RTL, -396.3 ps now) after the walker structures
+  (`runs/walker-timing.rst`), the timing restructuring, the placement
+  settings and this change.
+- Hold: up to 1.6 ps (base) and 11.9 ps (final, at the FCS context group's
+  macro enables) in mission mode.
+- Slew: 671 pins over at SS on the routed base and 84 on the final revision,
+  on buffered wide nets. They come with detailed routing: the placement
+  estimate read 30 to 100% of the extracted slew on them. The repair at global
+  route keeps a 30% slew margin since commit `0b2fc1a`; the routed base of
+  run `pass7-base` has 2 pins over at the slow corner on the flow's timer,
+  not yet judged by the sign-off.
+- Clocks: clock slew up to 201.5 ps against 60 ps at TT behind the codeword
+  counters' clock gates, and 2 (base) and 4 (final) port registers over the
+  skew limit. The tree stage splits long gated clock nets since commit
+  `c6f6e63`: the routed base of run `pass7-base` has 142 clock pins over
+  60 ps at the slow corner (1,563 in run `pass6-base`), not yet judged at TT
+  by the sign-off. In run `pass7-base` the split also loaded the
+  staging defer tree's first buffer, which clocked its flip-flops 118 ps late
+  at the fast corner; a better rule is still to be found (`runs/pass7.rst`).
+- Shift mode and scan: the ring reset synchronizer's removal check misses by
+  up to 19.4 ps, and `scan_out[14]` misses its mission-mode output budget by
+  up to 122.7 ps. The resets are timed as in mission mode since commit
+  `5a312d9`, and the chains end at the south edge since commit `0690b0e`;
+  neither is signed off yet.
 - The ECO stage exists (`flow/eco.tcl`) but has not run to the end on any
-  routed database. With hold repaired at global route, run `pass6-base` was
-  finished without it (`USR_ECO=0`).
-- Slew: 671 pins over at SS on the routed base, on high-fanout nets of the
-  placement's buffers. The repair at global route saw 73 on its estimate, and
-  the flow's timer counts 673 on the extracted routes, so they come with
-  detailed routing. The ECO stage is meant to repair them.
-- Shift mode: the ring reset synchronizer's removal check misses by 19.4 ps,
-  and one scan output misses its mission-mode output budget by 101.2 ps.
-- Detailed routing, GDS and sign-off of the final revision. Its global route
-  is clean (run `pass6-fcs`). Its detailed route was killed by the kernel for
-  lack of memory beside the base's sign-off run.
-- Clocks: two port registers over the skew limit (47.4 ps against 44.4 ps),
-  and clock slew up to 201.5 ps against 60 ps at TT on 1,058 clock pins behind
-  clock gates.
-- The sign-off's record check: `runs/signoff.csv` is written by a full run
-  with `--record`, which has not yet been made.
-- Size: about 142,000 cells against the plan's 50,000, because flip-flop
-  storage is twice the planned 15,000 registers, and the final revision is 17%
-  larger than the base rather than 8%, so the base places at 44% in the shared
-  outline.
+  routed database, so the flow leaves it out unless `USR_ECO=1` is given.
+  Runs `pass6` and `pass7` were finished without it.
+- The sign-off's record check: `runs/signoff.csv` holds the final
+  revision's figures (run `pass6-fcs`); the base has no row yet.
+- Size: about 142,000 cells (base) and 172,000 (final) against the plan's
+  50,000, because flip-flop storage is twice the planned 15,000 registers.
+  The final revision's netlist fails the sign-off's size check (155,820
+  against 150,000). The final revision is 17% larger than the base rather
+  than 8%, so the base places at 44% in the shared outline.
 - The reset copies' crossing is listed as scheme `other`, so the crossings
   check takes it on its reason. Plain copies without the asynchronous set would
   let the check verify it, at the cost of one cycle of assertion delay.
@@ -168,9 +180,9 @@ needs Debian's `rumur`.
 | `make bench REV=base` | the testbench of one revision under `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (outside CI) |
-| `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; `USR_ECO=0` leaves the ECO stage out) |
+| `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; the final stage reads the routed database unless `USR_ECO=1` puts the ECO stage in) |
 | `make scan-sim REV=base` | shifts every scan chain of the placed netlist |
 | `make xcheck REV=base` | four-state check of the control outputs after reset |
 | `make views REV=base` | hand-off views of one revision |
 
-`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `b4290c4` with an empty HOME it took 30 minutes, beside a sign-off run and a detailed route.
+`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `d8c87f3` with an empty HOME it took 33 minutes (1,984 s), beside a detailed route.
