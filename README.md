@@ -17,7 +17,7 @@ to GDS, given hand-off views and judged by the full `signoff run` (runs
 `pass6-base` and `pass6-fcs`). DRC on every judged rule, LVS, routing, IR
 drop, equivalence, crossings, the rtl check, the bench on the routed netlist,
 placement, grid, power and corners pass on both. Setup misses by 255 ps (base)
-and 366 ps (final), hold by up to 12 ps, and the slew and clock checks stay
+and 366 ps (final), hold by up to 14 ps, and the slew and clock checks stay
 open; the final revision's netlist is also 4% over the cell ceiling. Run
 `pass7-base` takes the current RTL, with flow fixes for the clock slew, slew,
 scan output and reset removal misses, through detailed routing without a
@@ -117,7 +117,9 @@ Open (also in `signoff/pending`):
   (`runs/walker-timing.rst`), the timing restructuring, the placement
   settings and this change.
 - Hold: up to 1.6 ps (base) and 11.9 ps (final, at the FCS context group's
-  macro enables) in mission mode.
+  macro enables) in mission mode, and up to 3.6 ps (base) and 13.9 ps (final)
+  in shift mode; the routed base of run `pass7-base` misses by 10.5 ps at FF
+  on the flow's timer.
 - Slew: 671 pins over at SS on the routed base and 84 on the final revision,
   on buffered wide nets. They come with detailed routing: the placement
   estimate read 30 to 100% of the extracted slew on them. The repair at global
