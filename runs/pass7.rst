@@ -232,6 +232,26 @@ The 142 clock pins over 60 ps at the slow corner are spread over the context
 store (59), output FIFO (33), parser (16), counters (14) and walker (11); the
 worst is 107.2 ps at ``u_ofifo.pb_tdata[152]``.
 
+Sign-off of slack and electrical
+--------------------------------
+
+``signoff run signoff/usr.toml -D rev=base -j 6 --only slack,electrical`` ran
+on the final database from the worktree of commit ``0b2fc1a`` (38 minutes):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.20483 ns, u_walker.g_slot[3].data[88]$_DFF_P_/QN to u_walker.step_table[212]$_DFF_P_/D; 5127 of 67415 endpoints miss, by 360.9 ns in all
+   fail hold/func/FF: -0.01054 ns, u_seg_parser.u_fifo.g_slot[4].slot[96]$_DFF_P_/QN to u_walker.g_slot[4].data[96]$_DFF_P_/D; 56 of 67415 endpoints miss
+   fail hold/shift/FF: -0.01254 ns, u_seg_parser.u_fifo.g_slot[4].slot[96]$_DFF_P_/QN to u_walker.g_slot[4].data[96]$_DFF_P_/D; 110 of 67415 endpoints miss
+   fail slew/func/SS: 2 pins over; worst _177901_/B 0.3428 ns (at most 0.32)
+   fail slew/func/FF: 22 pins over; worst _185134_/B 0.3237 ns (at most 0.32)
+   SIGNOFF PARTIAL usr-base (not signed off): 0 passed; open: slack, electrical
+
+The sign-off agrees with the flow's timer (setup -204.8 ps, slew 2 pins at
+SS and 22 at FF). The output budget of ``scan_out[14]`` and the shift mode
+removal check at the ring reset synchronizer, which failed in run pass6-base,
+now pass, as do the other 37 slack items; hold misses by up to 12.5 ps at FF.
+
 What was not run
 ----------------
 

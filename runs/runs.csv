@@ -85,3 +85,4 @@ pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,clock tree,-211.0,-468.3,-58
 pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,global route,-212.1,-360.5,9.5,0,,,,30% slew margin: 403 slew violations repaired with 738 buffers; 1678 hold buffers
 pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,detailed route,,,,0,0,,,0 router violations after 9 iterations (56 min at 10 threads); 1845753 um of wire
 pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,final (extracted),-204.8,-360.8,-10.5,,,,,hold at FF; slow-corner hold +7.1 ps; 2 data pins over the slew limit and 142 clock pins over 60 ps at slow (flow's timer)
+pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,sign-off (slack; electrical),-204.8,-360.9,-12.5,,,,,setup 5127 endpoints; hold at FF in shift mode; scan_out budget and shift removal pass; slew 2 pins at SS and 22 at FF

@@ -21,9 +21,10 @@ and 366 ps (final), hold by up to 14 ps, and the slew and clock checks stay
 open; the final revision's netlist is also 4% over the cell ceiling. Run
 `pass7-base` takes the current RTL, with flow fixes for the clock slew, slew,
 scan output and reset removal misses, through detailed routing without a
-violation and GDS: setup -204.8 ps and hold -10.5 ps on the flow's timer,
-2 data pins over the slew limit (671 in run `pass6-base`), not yet judged by
-the sign-off. Every miss stands in `signoff/pending` with its figure.
+violation and GDS; the sign-off's slack and electrical checks read setup
+-204.8 ps, hold -12.5 ps and 2 slew pins at SS (671 in run `pass6-base`), and
+the scan output budget and shift removal now pass; its full sign-off is still
+to be run. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -134,11 +135,11 @@ Open (also in `signoff/pending`):
   by the sign-off. In run `pass7-base` the split also loaded the
   staging defer tree's first buffer, which clocked its flip-flops 118 ps late
   at the fast corner; a better rule is still to be found (`runs/pass7.rst`).
-- Shift mode and scan: the ring reset synchronizer's removal check misses by
-  up to 19.4 ps, and `scan_out[14]` misses its mission-mode output budget by
-  up to 122.7 ps. The resets are timed as in mission mode since commit
-  `5a312d9`, and the chains end at the south edge since commit `0690b0e`;
-  neither is signed off yet.
+- Shift mode and scan: in run `pass6` the ring reset synchronizer's removal
+  check misses by up to 19.4 ps, and `scan_out[14]` misses its mission-mode
+  output budget by up to 122.7 ps. With the resets timed as in mission mode
+  (commit `5a312d9`) and the chains ending at the south edge (commit
+  `0690b0e`), both pass in the sign-off's slack check of run `pass7-base`.
 - The ECO stage exists (`flow/eco.tcl`) but has not run to the end on any
   routed database, so the flow leaves it out unless `USR_ECO=1` is given.
   Runs `pass6` and `pass7` were finished without it.
