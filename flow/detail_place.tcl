@@ -16,14 +16,29 @@ buffer_ports
 puts "USR place: ports buffered, [llength [$block getInsts]] instances"
 
 # Repair slew and capacitance
-# SLVT stays out of design repair. It is kept for the timing repair after the clock tree,
-# because the limits allow at most a quarter of the cells in SLVT.
+# SLVT stays out of design repair. It is kept for the cells of failing paths, because the limits
+# allow at most a quarter of the cells in SLVT.
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 estimate_parasitics -placement
 repair_design
 puts "USR place: design repaired, [llength [$block getInsts]] instances"
 
 # Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Move failing paths to SLVT
+# A fifth of the cells may go to SLVT here, worst slack first. The clock tree and its repair add
+# about 15% more cells, which leaves room under the quarter that the requirements allow.
+source [file dirname [info script]]/vt_swap.tcl
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+estimate_parasitics -placement
+swap_to_slvt 0 0.20
+
+# Repair setup
+# Bounds as after the clock tree. The clocks are still ideal here.
+repair_timing -setup -repair_tns 5 -max_iterations 100 -skip_last_gasp -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
