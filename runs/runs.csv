@@ -86,3 +86,7 @@ pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,global route,-212.1,-360.5,9
 pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,detailed route,,,,0,0,,,0 router violations after 9 iterations (56 min at 10 threads); 1845753 um of wire
 pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,final (extracted),-204.8,-360.8,-10.5,,,,,hold at FF; slow-corner hold +7.1 ps; 2 data pins over the slew limit and 142 clock pins over 60 ps at slow (flow's timer)
 pass7-base,2026-12-23,0b2fc1a (RTL of a41de9c),base,sign-off (slack; electrical),-204.8,-360.9,-12.5,,,,,setup 5127 endpoints; hold at FF in shift mode; scan_out budget and shift removal pass; slew 2 pins at SS and 22 at FF
+pass8-base,2026-12-24,cb3176c (RTL of a41de9c),base,detailed placement,-22.5,-0.1,-12.0,,,24552,44.2%,160276 cells; 30202 cells of failing paths moved to SLVT then bounded setup repair; SLVT 19.0%; 10 failing endpoints
+pass8-fcs,2026-12-24,cb3176c (RTL of a41de9c),fcs,detailed placement,-10.1,-0.0,-14.8,,,28882,52.0%,190414 cells; 36231 cells moved to SLVT; SLVT 19.2%; 1 failing endpoint
+pass8-base,2026-12-24,cb3176c (RTL of a41de9c),base,clock tree,-147.8,-44.6,-57.7,,,,,183605 cells; SLVT 17.5%; -36.0 ps after setup repair and -154.7 ps after the hold repair; 112 clock pins over 60 ps at slow
+pass8-base,2026-12-24,cb3176c (RTL of a41de9c),base,global route,-148.1,-19.3,9.8,0,,,,-67.6 ps after setup repair; 1847 hold buffers; worst path through two hold delay cells (parser input to FIFO slot)
