@@ -55,6 +55,7 @@ views: flow-views-$(REV)
 # without the timing mode
 ci:
 	$(MAKE) cases-check
+	tests/make/signoff_exit.sh
 	$(SIGNOFF) run signoff/usr.toml -D rev=base -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-base
 	$(SIGNOFF) run signoff/usr.toml -D rev=fcs -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-fcs
 	$(MAKE) xcheck REV=base
@@ -64,21 +65,39 @@ ci:
 	$(SIGNOFF) run signoff/usr.toml -D rev=base -j $(THREADS) --early build/base/placed.odb
 
 # Full sign-off: both revisions from synthesis to GDS and views, the project's own layout
-# checks, and the sign-off command on each
+# checks, and the sign-off command on each. Every step runs, whatever the ones before it gave;
+# the target then fails if any step failed or if any revision's verdict is other than
+# SIGNOFF PASS (SIGNOFF OPEN, whose misses are all pending, exits 0 from the command itself).
 SIGNOFF_REVS = base fcs
 
 signoff:
-	$(foreach rev,$(SIGNOFF_REVS),$(MAKE) flow-views-$(rev) FLOW_THREADS=$(THREADS) &&) true
-	$(MAKE) flow-outline
-	$(foreach rev,$(SIGNOFF_REVS),$(MAKE) signoff-checks-$(rev) &&) true
-	$(foreach rev,$(SIGNOFF_REVS),$(SIGNOFF) run signoff/usr.toml -D rev=$(rev) -j $(THREADS) --out build/signoff/usr-$(rev);) true
+	@status=0; \
+	for rev in $(SIGNOFF_REVS); do \
+	    $(MAKE) flow-views-$$rev FLOW_THREADS=$(THREADS) || { echo "USR signoff: views of $$rev failed"; status=1; }; \
+	done; \
+	$(MAKE) flow-outline || { echo "USR signoff: outline check failed"; status=1; }; \
+	for rev in $(SIGNOFF_REVS); do \
+	    $(MAKE) signoff-checks-$$rev || { echo "USR signoff: own checks of $$rev failed"; status=1; }; \
+	done; \
+	for rev in $(SIGNOFF_REVS); do \
+	    mkdir -p build/signoff; \
+	    $(SIGNOFF) run signoff/usr.toml -D rev=$$rev -j $(THREADS) --out build/signoff/usr-$$rev \
+	        2>&1 | tee build/signoff/usr-$$rev.log; \
+	    verdict=$$(grep '^SIGNOFF ' build/signoff/usr-$$rev.log | tail -n 1); \
+	    echo "USR signoff: usr-$$rev: $${verdict:-no verdict}"; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
 
-# Own checks of one routed revision: targets, port register skew, scan shift, four-state
+# Own checks of one routed revision: targets, port register skew, scan shift, four-state.
+# All four run; the target fails if any of them failed.
 signoff-checks-%:
-	$(MAKE) flow-check-$* FLOW_THREADS=$(THREADS)
-	$(MAKE) flow-skew-final-$* FLOW_THREADS=$(THREADS)
-	$(MAKE) scan-sim REV=$*
-	$(MAKE) xcheck REV=$*
+	@status=0; \
+	$(MAKE) flow-check-$* FLOW_THREADS=$(THREADS) || status=1; \
+	$(MAKE) flow-skew-final-$* FLOW_THREADS=$(THREADS) || status=1; \
+	$(MAKE) scan-sim REV=$* || status=1; \
+	$(MAKE) xcheck REV=$* || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/$(REV)

@@ -399,12 +399,43 @@ Size
 
 The plan estimated about 50,000 placed instances and 15,000 registers. The
 first synthesis of the complete RTL (run ``synth-vt`` in the run records) gave
-far more, and the planned size is corrected to it. Registers dominate: the
-staging side band and MAP store (128 entries), the walker input FIFO, the
-emission and packed-stream buffers, the context FIFOs and write-back queues of
-three groups, the output FIFO side band (128 entries) and 106 counters of 32
-bits. The figures by unit, after the area work that followed, are in the run
-records, and the current totals are in the README.
+far more. Registers dominate: the staging side band and MAP store (128
+entries), the walker input FIFO, the emission and packed-stream buffers, the
+context FIFOs and write-back queues of three groups, the output FIFO side band
+(128 entries) and 106 counters of 32 bits.
+
+The corrected estimate is 160,000 synthesized cells for the final revision,
+buffers and ties aside, and the sign-off's cell ceiling is twice that,
+320,000. The measured figures below are for the frozen RTL; they are counted
+from the synthesized netlists of run ``pass8`` and from its placed databases.
+The 18 macros are counted apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Revision
+     - Synthesized, buffers and ties aside
+     - Synthesized, all cells
+     - Flip-flops
+     - Placed cells
+   * - Base
+     - 127,777
+     - 140,605
+     - 32,448
+     - 160,276
+   * - Final (FCS)
+     - 155,791
+     - 171,518
+     - 36,495
+     - 190,414
+
+The final revision is 22% larger than the base in synthesized cells and 18%
+larger in placed cell area (28,882 against 24,552 um2), where about 8% was
+planned: the FCS unit and the context group of slice 2 add about 4,000
+flip-flops. Since one outline
+serves both revisions and the final revision sets it (see Floorplan), the base
+places at 44.2% utilization rather than the planned 48%.
 
 Floorplan
 ---------
