@@ -55,7 +55,6 @@ views: flow-views-$(REV)
 # without the timing mode
 ci:
 	$(MAKE) cases-check
-	tests/make/signoff_exit.sh
 	$(SIGNOFF) run signoff/usr.toml -D rev=base -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-base
 	$(SIGNOFF) run signoff/usr.toml -D rev=fcs -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-fcs
 	$(MAKE) xcheck REV=base

@@ -176,7 +176,7 @@ Open (also in `signoff/pending`):
 | `rtl/` | RTL, one module per file; `rtl/models/` behavioural models of the three macros |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model (`usr_model.py`) and the Murphi protocol models (`murphi/`) |
-| `tests/` | case generator `gen_cases.py` and the cases it writes (`cases/`), scan shift simulation (`scan/`), four-state check (`xcheck/`), exit status test of `make signoff` (`make/`) |
+| `tests/` | case generator `gen_cases.py` and the cases it writes (`cases/`), scan shift simulation (`scan/`), four-state check (`xcheck/`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the block's own Tcl stages |
 | `designs/`, `signoff/` | design files of both revisions, sign-off configuration, locked limits, pending items |
@@ -194,7 +194,7 @@ needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: case check, the exit status test of `make signoff` (`tests/make/signoff_exit.sh`), bench, mutants and coverage of both revisions under `signoff`, the four-state check of both revisions, the base revision through detailed placement (global placement without its timing mode) with its constraint and target checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: case check, bench, mutants and coverage of both revisions under `signoff`, the four-state check of both revisions, the base revision through detailed placement (global placement without its timing mode) with its constraint and target checks, and `signoff run --early` on the placed database |
 | `make bench REV=base` | the testbench of one revision under `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (outside CI) |
