@@ -275,27 +275,37 @@ report_macro_hold "tree built"
 repair_timing -setup -repair_tns 5 -max_iterations 100 -skip_last_gasp -verbose
 report_slack "setup repaired"
 
-# Repair hold with a margin
-# The 10 ps margin covers the hold that flat timing at the top loses against this block alone.
-# Setup misses are allowed, because the RTL's deep paths share pins with short paths into the
-# SRAM inputs, and each fakeram input needs up to five hold buffers there.
+# Save the tree ahead of hold repair, and count the hold misses by class
+# Hold experiments restart from this database.
+write_db $build/cts_setup.odb
+source [file dirname [info script]]/hold_classes.tcl
+report_hold_classes $reports/cts_hold_classes.rpt
+
+# Repair hold without setup loss
+# Hold is repaired to the constraints' own uncertainty, with no further margin, and a delay cell
+# may not take a path below zero setup slack. In run pass8-base this repair ran with a 10 ps margin
+# and allowed setup misses: it added 19,352 delay cells and took setup from -36.0 to -154.7 ps,
+# because it put them where long paths pass too, in front of the input buffer of pb_tready (all
+# 256 stream data registers behind one HB4xp67) and on the parser's FIFO slot inputs. Hold that
+# is left is repaired at the global route and by the ECO stage on the extracted routes.
 # The kit's delay cells (HB3xp67, HB4xp67) are freed for this repair only. They give 2.6 times a
 # BUFx2's delay, and in run full-pass 14,941 of the 20,123 hold buffers sat on the scan inputs.
 set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 0 -verbose
 report_slack "func hold"
 
 # Repair hold on the shift paths
 # The scan controls are freed for this pass, so that the shift paths, which mission mode holds
 # off by case analysis, get their hold buffers too. They are timed at the chip's shift clock,
-# not against a top level, so they take a 3 ps margin only.
+# not against a top level, so they take no margin either.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 3 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 0 -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_dont_use $delay_cells
 report_slack "hold repaired"
 report_macro_hold "hold repaired"
+report_hold_classes $reports/cts_hold_classes_left.rpt
 
 # Legalize
 detailed_placement

@@ -78,12 +78,13 @@ repair_timing -setup -repair_tns 5 -max_iterations 100 -skip_last_gasp -verbose
 report_slack "setup repaired"
 
 # Repair hold in mission and shift modes
-# Margins and delay cells as after the clock tree.
+# The routes are extracted here, so hold is repaired to the constraints' uncertainty alone, and no
+# delay cell may take a path below zero setup slack, as after the clock tree.
 set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 0 -verbose
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 3 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 0 -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_dont_use $delay_cells
 report_slack "hold repaired"

@@ -52,16 +52,17 @@ estimate_parasitics -global_routing
 report_slack "design repaired"
 
 # Repair setup and hold on the global routes
-# Bounds, margins and delay cells as after the clock tree. In run pass4-base the routed base
-# missed hold by 55.7 ps, and the same repair on the routed database then took 5,759 cell
-# changes and a second detailed route.
+# Setup repair is bounded as after the clock tree. Hold is repaired to 10 ps above the constraints'
+# uncertainty in both modes, because in run pass7-base hold at the fast corner read +9.5 ps on
+# the global routes and -10.5 ps on the extracted routes. No delay cell may take a path below zero
+# setup slack: with setup misses allowed, this repair took run pass8-base from -67.6 to -148.1 ps.
 repair_timing -setup -repair_tns 5 -max_iterations 100 -skip_last_gasp -verbose
 report_slack "setup repaired"
 set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 10 -verbose
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 3 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 10 -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_dont_use $delay_cells
 global_route -start_incremental
