@@ -222,6 +222,15 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Order the scan chains by clock leaf
+# The chains were stitched by location before the tree existed, so neighbours on a chain often
+# hang on different leaves or gates. With about 300 ps of unshared clock path at FF, the derate
+# alone then exceeds a shift path's delay: after the tree of run pass9-base, 10,297 of the 13,878
+# hold misses at FF were scan inputs. Ordered by leaf on the same tree, the chains change leaf
+# 8,816 times instead of 28,111, and the misses fall to 7,173, 3,553 of them scan inputs.
+source [file dirname [info script]]/scan_reorder.tcl
+reorder_scan_chains 16
+
 # Count port budgets from the built tree
 # The constraints measure the mean clock arrival at the registers and pick a reference register
 # near it, once the tree is marked built.

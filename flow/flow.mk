@@ -67,7 +67,7 @@ $(FLOW_BUILD)/%/global.odb: $(FLOW_BUILD)/%/pdn.odb $(FLOW_ROOT)/flow/global_pla
 $(FLOW_BUILD)/%/placed.odb: $(FLOW_BUILD)/%/global.odb $(FLOW_ROOT)/flow/detail_place.tcl $(FLOW_ROOT)/flow/vt_swap.tcl
 	$(call flow_stage,$*,detail_place)
 
-$(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/placed.odb $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/clock_split.tcl $(FLOW_ROOT)/flow/hold_classes.tcl $(FLOW_ROOT)/flow/port_skew.tcl
+$(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/placed.odb $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/clock_split.tcl $(FLOW_ROOT)/flow/hold_classes.tcl $(FLOW_ROOT)/flow/scan_reorder.tcl $(FLOW_ROOT)/flow/port_skew.tcl
 	$(call flow_stage,$*,cts)
 
 $(FLOW_BUILD)/%/global_routed.odb: $(FLOW_BUILD)/%/cts.odb $(FLOW_ROOT)/flow/route.tcl
