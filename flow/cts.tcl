@@ -227,7 +227,8 @@ check_placement -verbose
 # hang on different leaves or gates. With about 300 ps of unshared clock path at FF, the derate
 # alone then exceeds a shift path's delay: after the tree of run pass9-base, 10,297 of the 13,878
 # hold misses at FF were scan inputs. Ordered by leaf on the same tree, the chains change leaf
-# 8,816 times instead of 28,111, and the misses fall to 7,173, 3,553 of them scan inputs.
+# 8,816 times instead of 28,111, the misses fall to 7,173, and hold repair adds 2,726 delay cells
+# instead of 7,981.
 source [file dirname [info script]]/scan_reorder.tcl
 reorder_scan_chains 16
 
