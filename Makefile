@@ -39,8 +39,11 @@ model:
 
 .PHONY: scan-sim xcheck
 
-# Shift every scan chain of the placed netlist
-scan-sim: $(FLOW_BUILD)/$(REV)/placed.odb
+# Shift every scan chain of the routed netlist
+# The clock tree stage orders the chains again by clock leaf, so the chains of the placed
+# database are not those of the block.
+SCAN_SIM_STAGE ?= final
+scan-sim: $(FLOW_BUILD)/$(REV)/$(SCAN_SIM_STAGE).odb
 	FLOW_HOME=$(FLOW_HOME) tests/scan/scan_sim.sh $< $(FLOW_BUILD)/$(REV)/scan-sim
 
 # Four-state check of the control outputs after reset

@@ -394,6 +394,76 @@ Scan replaces every register with a scan flip-flop in 16 chains, 15 on
 ``core_clk`` and 1 on ``rng_clk``, and no chain mixes clocks. ``scan_mode``
 opens every clock gate. Shift runs at 100 MHz.
 
+Clock tree
+----------
+
+``core_clk`` enters on M5 at the south edge, 44.6 um from the west corner,
+and ``rng_clk`` beside it. Two buffers carry ``core_clk`` from the pin to the
+middle of the core, where the tree builder takes over. The clock gates
+(389 in the base) hang on a gate tree of their own, and each gate drives its
+own tree below it. Gated nets whose loads span more than 30 um are split, so
+that each part has a buffer beside its loads. The ungated registers (12,751
+on ``core_clk`` in the base) hang on a register tree of nine levels below its
+root, which the builder delays by four buffers to match the levels of the
+gated branches. The 22 macro clock pins hang on the nearest leaf of the register tree, and a pin
+more than 20 um from it gets a buffer of its own beside the leaf. Clock wires
+use M4 to M7 with the default rule.
+
+The tree is judged at the slow corner, on placement parasitics with clock wires
+estimated on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Target
+     - Run ``pass8-base``
+   * - Insertion delay at the ungated registers
+     - 450 ps at most
+     - 594 ps mean, 8.7 ps standard deviation
+   * - Mean of a clock gate's registers against the ungated mean
+     - within 15 ps
+     - -50 to +90 ps, +28 ps on average
+   * - Spread within one clock gate's registers
+     - 10 ps standard deviation
+     - 5 ps, worst 107 ps from first to last (staging defer gate)
+   * - Macro clock pins against the ungated mean
+     - within 15 ps
+     - +20 to +55 ps
+   * - Clock slew at register clock pins
+     - 60 ps at TT
+     - 112 pins over 60 ps at SS
+   * - Port registers against the mean arrival
+     - 44.4 ps (Port budgets)
+     - within at both corners
+
+The insertion target follows from the derate. Cell and net delays are derated
+by 5% early and late, so two registers whose clock paths part at the trunk see
+up to a tenth of the unshared insertion delay as skew, in setup and in hold.
+At 450 ps that is 45 ps, 5% of the period.
+
+The tree misses the insertion and gate targets. At FF, about 300 ps of clock
+path is unshared between registers under different gates or far apart in the
+register tree, and its derate alone exceeds the 30 ps from a flip-flop's clock
+to a neighbour's scan input. After the tree of run ``pass9-base``, 13,878
+endpoints missed hold at FF, 10,297 of them scan inputs, and in every miss the
+capture clock arrived 25 ps or more after the launch clock. The scan chains,
+stitched by location before the tree exists, are therefore ordered again by
+clock leaf once it is built, so that most neighbours on a chain share their
+whole clock path. On the same tree the chains then change leaf 8,816 times
+instead of 28,111, the misses fall to 7,173, and hold repair adds 2,726 delay
+cells instead of 7,981 (run ``pass9r-base``). Delaying the ungated tree by one
+buffer and moving or delaying each gate to within 15 ps of the ungated mean at
+SS left 13,550 misses and took setup from -36.0 to -80.9 ps, so it is not in
+the flow. Clock gates cloned for each leaf cluster, so that the register tree
+needs no buffers to match levels, are expected to shorten the insertion delay.
+
+Hold is repaired after the tree to the constraints' 8 ps uncertainty, and on
+the global routes to 10 ps above it, because hold at FF in run ``pass7-base``
+read 20 ps worse on the extracted routes than on the global routes. Neither
+repair may take a path below zero setup slack.
+
 Size
 ----
 

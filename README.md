@@ -199,7 +199,7 @@ needs Debian's `rumur`.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (outside CI) |
 | `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; the final stage reads the routed database unless `USR_ECO=1` puts the ECO stage in) |
-| `make scan-sim REV=base` | shifts every scan chain of the placed netlist |
+| `make scan-sim REV=base` | shifts every scan chain of the routed netlist (`SCAN_SIM_STAGE=cts` for the database after the clock tree) |
 | `make xcheck REV=base` | four-state check of the control outputs after reset |
 | `make views REV=base` | hand-off views of one revision |
 | `make signoff` | both revisions to GDS and views, the outline check, each revision's own checks (targets, port register skew, scan shift, four-state) and `signoff run` on each; every step runs, and the target exits non-zero if any step fails or any revision's verdict is not SIGNOFF PASS |
