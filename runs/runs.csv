@@ -90,3 +90,7 @@ pass8-base,2026-12-24,cb3176c (RTL of a41de9c),base,detailed placement,-22.5,-0.
 pass8-fcs,2026-12-24,cb3176c (RTL of a41de9c),fcs,detailed placement,-10.1,-0.0,-14.8,,,28882,52.0%,190414 cells; 36231 cells moved to SLVT; SLVT 19.2%; 1 failing endpoint
 pass8-base,2026-12-24,cb3176c (RTL of a41de9c),base,clock tree,-147.8,-44.6,-57.7,,,,,183605 cells; SLVT 17.5%; -36.0 ps after setup repair and -154.7 ps after the hold repair; 112 clock pins over 60 ps at slow
 pass8-base,2026-12-24,cb3176c (RTL of a41de9c),base,global route,-148.1,-19.3,9.8,0,,,,-67.6 ps after setup repair; 1847 hold buffers; worst path through two hold delay cells (parser input to FIFO slot)
+pass9-base,2026-12-24,f2be176 (RTL of a41de9c),base,clock tree,-31.9,-3.5,-73.4,,,,,176248 cells; hold repair without setup loss (7349 + 632 delay cells; pass8: 19352 + 757); -36.0 ps after the hold repair; 14 port registers miss hold by up to 16.3 ps before legalization; 112 clock pins over 60 ps at slow
+pass9-base,2026-12-24,f2be176 (RTL of a41de9c),base,global route,-41.3,-5.2,-25.3,0,,,,figures after the setup repair (pass8: -67.6 ps); stopped in the hold repair at a 10 ps margin (8980 endpoints at about 85 a minute)
+pass9-fcs,2026-12-24,f2be176 (RTL of a41de9c),fcs,clock tree,-58.9,-2.2,-14.9,,,,,208164 cells; -57.3 ps after the hold repair (pass8: -134.8 ps); 59 clock pins over 60 ps at slow; port registers within skew
+pass9r-base,2026-12-24,70a2c37 (RTL of a41de9c),base,clock tree,-37.2,-4.4,-73.4,,,,,167162 cells; scan chains ordered by clock leaf (leaf changes 28111 to 8816); 2726 delay cells; -38.0 ps after the hold repair; 7 port registers miss hold by up to 14.2 ps before legalization; 119 clock pins over 60 ps at slow
