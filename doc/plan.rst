@@ -476,27 +476,24 @@ context FIFOs and write-back queues of three groups, the output FIFO side band
 
 The corrected estimate is 160,000 synthesized cells for the final revision,
 buffers and ties aside, and the sign-off's cell ceiling is twice that,
-320,000. The measured figures below are for the frozen RTL; they are counted
-from the synthesized netlists of run ``pass8`` and from its placed databases.
-The 18 macros are counted apart.
+320,000. The figures below are for the frozen RTL, from run ``pass8``: the
+sign-off's size count of the synthesized netlist (buffers and ties aside), the
+flip-flops in that netlist, and the cells of the placed database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 24 24 24
 
    * - Revision
-     - Synthesized, buffers and ties aside
-     - Synthesized, all cells
+     - Synthesized, sign-off count
      - Flip-flops
      - Placed cells
    * - Base
-     - 127,777
-     - 140,605
+     - 128,754
      - 32,448
      - 160,276
    * - Final (FCS)
-     - 155,791
-     - 171,518
+     - 156,768
      - 36,495
      - 190,414
 

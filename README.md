@@ -26,10 +26,15 @@ violation and GDS; the sign-off's slack and electrical checks read setup
 the scan output budget and shift removal now pass; its full sign-off is still
 to be run. Run `pass8` takes the same RTL through a flow that moves the cells
 of failing paths to SLVT at placement: the placed base meets the -44 ps
-placed target at -22.5 ps (final revision -10.1 ps), and the base reaches
--148.1 ps of setup (TNS -19.3 ns, against -212.1 ps and -360.5 ns in run
-`pass7-base`) at global route, where hold delay cells on shared paths are now the
-main setup loss. Every miss stands in `signoff/pending` with its figure.
+placed target at -22.5 ps (final revision -10.1 ps). Run `pass9` repairs hold
+without taking any path below zero setup slack and orders the scan chains by
+clock leaf after the tree: the base holds -38.0 ps of setup through the clock
+tree stage's hold repair (run `pass8`: -36.0 ps before it and -154.7 ps after
+it) with 2,726 delay cells instead of 19,352, and reads -46.4 ps (TNS
+-5.7 ns) after the setup repair at global route (run `pass8`: -67.6 ps). The
+specification now has a Clock tree section, whose insertion delay and gate
+skew targets the tree does not meet yet. Every miss stands in
+`signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -63,7 +68,10 @@ and the full sign-off for both revisions (`runs/pass6.rst`). Run `hcs-base`
 is the RTL of commit `a41de9c`, placed on the same flow. Run `pass7-base` is
 the RTL of commit `a41de9c` on the flow of commit `0b2fc1a`
 (`runs/pass7.rst`). Run `pass8` is the same RTL on the flow of commit `cb3176c`
-(`runs/pass8.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
+(`runs/pass8.rst`). Run `pass9` takes run `pass8`'s placed databases through
+the clock tree and global route stages of commit `f2be176` (`pass9-base`,
+`pass9-fcs`) and of commit `70a2c37` (`pass9r-base`, `pass9r-fcs`), which
+adds the scan order (`runs/pass9.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
 `runs/pass4.rst`).
 
 | Target | Requirement | Result | Run |
@@ -73,7 +81,7 @@ the RTL of commit `a41de9c` on the flow of commit `0b2fc1a`
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 19 of 20, final 30 of 30 and 18 of 20; the survivors are discussed in the Verification section of `doc/plan.rst` | `make ci` |
 | Coverage | 90% of lines and branches | base 98.0% and 98.0%, final 99.0% and 99.2% | `make ci` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns), routed final revision -366.2 ps (sign-off, 6,856 endpoints, -467.6 ns); on the RTL of `a41de9c`, placed -396.3 ps and routed -204.8 ps (base, flow's timer on extracted parasitics, -360.8 ns); with failing paths in SLVT, placed -22.5 ps (base, -54.9 ps TNS) and -10.1 ps (final), and -148.1 ps (-19.3 ns) at global route (base) | `pass6`, `pass7-base`, `pass8` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns), routed final revision -366.2 ps (sign-off, 6,856 endpoints, -467.6 ns); on the RTL of `a41de9c`, placed -396.3 ps and routed -204.8 ps (base, flow's timer on extracted parasitics, -360.8 ns); with failing paths in SLVT, placed -22.5 ps (base, -54.9 ps TNS) and -10.1 ps (final), and -148.1 ps (-19.3 ns) at global route (base); with hold repaired without setup loss, -38.0 ps after the clock tree stage and -46.4 ps (-5.7 ns) after the setup repair at global route (base) | `pass6`, `pass7-base`, `pass8`, `pass9r-base` |
 | Hold | 8 ps uncertainty | routed base -1.0 ps at SS and -1.6 ps at FF in mission mode, -3.6 ps at FF in shift mode; routed final revision -11.9 ps at FF in mission mode, -13.9 ps in shift mode (sign-off); run `pass7-base` -10.5 ps at FF (flow's timer) | `pass6`, `pass7-base` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
 | Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script, which takes only registers wired straight to a port, reads at most 34.9 ps (base) and 25.4 ps (final) | `pass6` |
@@ -81,7 +89,7 @@ the RTL of commit `a41de9c` on the flow of commit `0b2fc1a`
 | Outline | 1.4:1, long west and east edges | 233.982 by 327.510 um core | `place-234` |
 | Same outline, pins and macros | script finds every final pin and macro at the base's place | 750 pins and 18 macros matched | `place-234` |
 | SLVT | at most 25% of cells | placed base 19.0% and final 19.2%, base 17.5% after the clock tree stage | `pass8` |
-| Size | about 50,000 instances (the requirements' estimate); corrected to 160,000 synthesized cells for the final revision, buffers and ties aside, with the lock's ceiling of 320,000 (sign-off bar 1.5 times that) | synthesized, buffers and ties aside: base 127,777, final 155,791 (140,605 and 171,518 in all, macros aside); placed: base 160,276, final 190,414 cells | `pass8` |
+| Size | about 50,000 instances (the requirements' estimate); corrected to 160,000 synthesized cells for the final revision, buffers and ties aside, with the lock's ceiling of 320,000 (sign-off bar 1.5 times that) | the sign-off's size check counts 128,754 (base) and 156,768 (final) synthesized cells, buffers and ties aside, and passes both; placed: base 160,276, final 190,414 cells | `pass8` |
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the placed netlist of both revisions | `make scan-sim` |
 | Routing | M2 to M7, no overflow | detailed routing without a violation: base after 8 iterations (49 min at 10 threads), final after 9 (56 min); base of the current RTL after 9 (56 min) | `pass6`, `pass7-base` |
 | Sign-off run, base | `signoff run` in full | pass: size, design, bench, structure, coverage, equiv, placement, rtl, gatesim, crossings, mutants, grid, drc, lvs, routing, parasitics, corners, macros, power, sdc, constrained, exceptions, goals, ir; open: slack, electrical, clocks; fail: record (no `runs/signoff.csv` row for the base) | `pass6-base` |
@@ -116,6 +124,12 @@ Closed:
   (`runs/pass7.rst`); its sign-off is still to be run.
 - The placed setup target of -44 ps: -22.5 ps on the base and -10.1 ps on the
   final revision, with the cells of failing paths in SLVT (run `pass8`).
+- `make signoff` runs every step, whatever fails, and exits non-zero unless
+  every step passes and both revisions give SIGNOFF PASS.
+- The specification's Size section gives the corrected size estimate (160,000
+  synthesized cells for the final revision, buffers and ties aside) and the
+  counts of run `pass8`. The sign-off's size check (`--only size`) passes
+  both revisions, at 128,754 and 156,768 of 320,000 cells.
 
 Open (also in `signoff/pending`):
 - Setup timing: -255.0 ps (base) and -366.2 ps (final) in the sign-off of run
@@ -124,12 +138,18 @@ Open (also in `signoff/pending`):
   `pass7-base`), with the walker's slot data to its step table now worst.
   Since commit `e900dc3` the placement stage moves the cells of failing paths
   to SLVT, and the placed base meets the placed target of -44 ps at -22.5 ps
-  (run `pass8`). After the clock tree, the hold repair puts delay cells where
-  they delay long paths too (at the input ports and the parser's FIFO inputs),
-  and the base reads -148.1 ps at global route (-67.6 ps before the hold
-  repair). With the delay cells at the input ports removed and the repairs run
-  again, it read -46.1 ps but missed hold by 17.2 ps (`runs/pass8.rst`). Run `pass8` was not routed in
-  detail.
+  (run `pass8`). Run `pass8`'s hold repair put delay cells where they delayed
+  long paths too, and its base read -148.1 ps at global route. Since commit
+  `f2be176` no delay cell may take a path below zero setup slack, and since
+  `70a2c37` the scan chains are ordered by clock leaf after the tree: the base
+  reads -38.0 ps after the clock tree stage and -46.4 ps (TNS -5.7 ns) after
+  the setup repair at global route (`runs/pass9.rst`). Run `pass9` has not
+  yet been routed in detail.
+- Clock tree: the specification's targets of 450 ps insertion delay and
+  15 ps between a clock gate's registers and the ungated mean at SS are not
+  met (594 ps, and -50 to +90 ps by gate, run `pass8-base`). A balance of the
+  gates at SS did not reduce the hold misses and cost setup, and was left out
+  (`runs/pass9.rst`).
 - Hold: up to 1.6 ps (base) and 11.9 ps (final, at the FCS context group's
   macro enables) in mission mode, and up to 3.6 ps (base) and 13.9 ps (final)
   in shift mode; the routed base of run `pass7-base` misses by 10.5 ps at FF
