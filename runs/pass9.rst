@@ -139,6 +139,63 @@ shifted all 16 chains bit-exact, with the chain lengths of run pass8 (2,165 to
 database by default, since the chains of the placed database are no longer
 those of the block.
 
+Global route with the scan order
+--------------------------------
+
+Run pass9r-base went on through the global route stage of commit ``f2be176``
+(8 threads for the router, the repairs single-threaded):
+
+.. code-block:: text
+
+   USR route: global route   setup WNS -74.6 ps, TNS -22.0 ns, hold WNS -87.3 ps
+   USR route: design repaired setup WNS -66.0 ps, TNS -19.4 ns, hold WNS -49.9 ps
+   USR route: setup repaired setup WNS -46.4 ps, TNS -5.7 ns, hold WNS -49.9 ps
+   [INFO RSZ-0046] Found 3808 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3318 hold buffers.
+   [INFO RSZ-0046] Found 8 endpoints with hold violations.
+   USR route: timing repaired setup WNS -46.4 ps, TNS -5.9 ns, hold WNS -1.6 ps
+   USR route: 0 antenna violations on the global routes
+
+The route has no overflow (M3 at 61.6%, 2,195,548 um of wire). The hold repair
+no longer costs setup: the run ends at -46.4 ps and -5.9 ns, where run
+pass8-base ended at -148.1 ps and -19.3 ns. The mission-mode hold repair at
+the 10 ps margin worked through about 55 endpoints a minute and took about
+75 minutes of the stage's two hours. The worst hold path on the global routes before repair
+(-87.3 ps) runs into the staging defer gate's registers, clocked 113 ps after
+their launch register at FF.
+
+``runs/pass8/failing.tcl`` lists the 513 failing endpoints on the global
+routes, grouped here by unit:
+
+======================  =========  ==========  ========  ==================
+Start to end            Endpoints  Worst       Sum       With a delay cell
+======================  =========  ==========  ========  ==================
+packer                  98         -46.4 ps    -0.99 ns  15
+context store           34         -42.3 ps    -0.51 ns  0
+walker                  226        -34.4 ps    -2.06 ns  0
+segment parser          89         -31.9 ps    -1.18 ns  34
+register block          11         -28.7 ps    -0.14 ns  0
+link ports to link      43         -17.7 ps    -0.25 ns  43
+walker to context       9          -8.8 ps     -0.04 ns  0
+other                   3          -6.3 ps     -0.01 ns  0
+======================  =========  ==========  ========  ==================
+
+The worst paths are the packer's head to its byte stage
+(``u_packer.head[290]`` to ``u_packer.stage_bytes[60]``, -46.4 ps), the read
+skip of context group ``u_group_p`` into its north write data
+(``u_ctx.u_group_p.read_skip``, -42.3 ps) and the packer's queue read into its data stage (-40.5 ps). Only 92
+of the 513 carry a delay cell, and all 43 link port paths do, where the port
+registers need hold delay against the input budget.
+
+The flow's rule for detailed routing, setup within about 25 ps on the global
+routes, is not met, so run pass9r-base was not routed in detail. The final
+revision's global route (run pass9r-fcs) read -58.0 ps after design repair and
+-40.3 ps (TNS -5.1 ns) after the setup repair, and was still in its hold
+repair at the end of this run record.
+
+.. image:: pass9r-base-global-routed.png
+   :width: 400
+
 Clock gate balance, left out
 ----------------------------
 
@@ -163,6 +220,18 @@ on the unshared clock path rather than from the gates' mean arrival, and setup
 fell from -36.0 to -80.9 ps. The balance is not in the flow. A first version
 that also moved sinks onto shared tree nets overloaded them, and its worst
 offset grew from 88.2 to 183.4 ps in two rounds.
+
+Clock buffers with many loads
+-----------------------------
+
+The split of long gated nets hangs its copies on the gate's first buffer, so
+that buffer drives 17 to 19 loads behind each codeword counter gate, the
+staging defer gate and the packer's output gate, with 94 to 107 ps of slew
+at SS. ``runs/pass9/upsize_exp.tcl`` swapped the 192 clock buffers that drive
+more than 12 loads to BUFx24 on the saved tree of run pass9r-base. Their slew
+fell to 57 to 68 ps, but the hold misses at FF went from 7,173 to 7,319 and
+setup from -38.0 to -41.2 ps, so the swap is not in the flow. Its effect on
+the clock slew at the registers was not measured.
 
 A port into the walker's step table
 -----------------------------------

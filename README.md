@@ -30,8 +30,10 @@ placed target at -22.5 ps (final revision -10.1 ps). Run `pass9` repairs hold
 without taking any path below zero setup slack and orders the scan chains by
 clock leaf after the tree: the base holds -38.0 ps of setup through the clock
 tree stage's hold repair (run `pass8`: -36.0 ps before it and -154.7 ps after
-it) with 2,726 delay cells instead of 19,352, and reads -46.4 ps (TNS
--5.7 ns) after the setup repair at global route (run `pass8`: -67.6 ps). The
+it) with 2,726 delay cells instead of 19,352, and ends its global route at
+-46.4 ps (TNS -5.9 ns) and hold -1.6 ps with no overflow (run `pass8`:
+-148.1 ps and -19.3 ns). It was not routed in detail, because setup on the
+global routes is not yet within 25 ps. The
 specification now has a Clock tree section, whose insertion delay and gate
 skew targets the tree does not meet yet. Every miss stands in
 `signoff/pending` with its figure.
@@ -81,7 +83,7 @@ adds the scan order (`runs/pass9.rst`). Runs `pass3` and `pass4` are the frozen 
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 19 of 20, final 30 of 30 and 18 of 20; the survivors are discussed in the Verification section of `doc/plan.rst` | `make ci` |
 | Coverage | 90% of lines and branches | base 98.0% and 98.0%, final 99.0% and 99.2% | `make ci` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns), routed final revision -366.2 ps (sign-off, 6,856 endpoints, -467.6 ns); on the RTL of `a41de9c`, placed -396.3 ps and routed -204.8 ps (base, flow's timer on extracted parasitics, -360.8 ns); with failing paths in SLVT, placed -22.5 ps (base, -54.9 ps TNS) and -10.1 ps (final), and -148.1 ps (-19.3 ns) at global route (base); with hold repaired without setup loss, -38.0 ps after the clock tree stage and -46.4 ps (-5.7 ns) after the setup repair at global route (base) | `pass6`, `pass7-base`, `pass8`, `pass9r-base` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns), routed final revision -366.2 ps (sign-off, 6,856 endpoints, -467.6 ns); on the RTL of `a41de9c`, placed -396.3 ps and routed -204.8 ps (base, flow's timer on extracted parasitics, -360.8 ns); with failing paths in SLVT, placed -22.5 ps (base, -54.9 ps TNS) and -10.1 ps (final), and -148.1 ps (-19.3 ns) at global route (base); with hold repaired without setup loss, -38.0 ps after the clock tree stage and -46.4 ps (-5.9 ns) at the end of global route (base) | `pass6`, `pass7-base`, `pass8`, `pass9r-base` |
 | Hold | 8 ps uncertainty | routed base -1.0 ps at SS and -1.6 ps at FF in mission mode, -3.6 ps at FF in shift mode; routed final revision -11.9 ps at FF in mission mode, -13.9 ps in shift mode (sign-off); run `pass7-base` -10.5 ps at FF (flow's timer) | `pass6`, `pass7-base` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
 | Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script, which takes only registers wired straight to a port, reads at most 34.9 ps (base) and 25.4 ps (final) | `pass6` |
@@ -142,9 +144,9 @@ Open (also in `signoff/pending`):
   long paths too, and its base read -148.1 ps at global route. Since commit
   `f2be176` no delay cell may take a path below zero setup slack, and since
   `70a2c37` the scan chains are ordered by clock leaf after the tree: the base
-  reads -38.0 ps after the clock tree stage and -46.4 ps (TNS -5.7 ns) after
-  the setup repair at global route (`runs/pass9.rst`). Run `pass9` has not
-  yet been routed in detail.
+  reads -38.0 ps after the clock tree stage and -46.4 ps (TNS -5.9 ns, 513
+  endpoints) at the end of global route, with the packer's head to its byte
+  stage worst (`runs/pass9.rst`). Run `pass9` has not been routed in detail.
 - Clock tree: the specification's targets of 450 ps insertion delay and
   15 ps between a clock gate's registers and the ungated mean at SS are not
   met (594 ps, and -50 to +90 ps by gate, run `pass8-base`). A balance of the
@@ -224,4 +226,4 @@ needs Debian's `rumur`.
 | `make views REV=base` | hand-off views of one revision |
 | `make signoff` | both revisions to GDS and views, the outline check, each revision's own checks (targets, port register skew, scan shift, four-state) and `signoff run` on each; every step runs, and the target exits non-zero if any step fails or any revision's verdict is not SIGNOFF PASS |
 
-`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `d8c87f3` with an empty HOME it took 33 minutes (1,984 s), beside a detailed route.
+`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `76e39e8` with an empty HOME it passed in 66 minutes (3,941 s) beside the flow runs of run `pass9`; from commit `d8c87f3` beside a detailed route it took 33 minutes (1,984 s).
