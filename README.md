@@ -175,9 +175,10 @@ Open (also in `signoff/pending`):
   output budget by up to 122.7 ps. With the resets timed as in mission mode
   (commit `5a312d9`) and the chains ending at the south edge (commit
   `0690b0e`), both pass in the sign-off's slack check of run `pass7-base`.
-- The ECO stage exists (`flow/eco.tcl`) but has not run to the end on any
-  routed database, so the flow leaves it out unless `USR_ECO=1` is given.
-  Runs `pass6` and `pass7` were finished without it.
+- The ECO stage exists (`flow/eco.tcl`, which since commit `f2be176` repairs
+  hold without setup loss) but has not run to the end on any routed database,
+  so the flow leaves it out unless `USR_ECO=1` is given. Runs `pass6` and
+  `pass7` were finished without it.
 - The sign-off's record check: `runs/signoff.csv` holds the final
   revision's figures (run `pass6-fcs`); the base has no row yet.
 - Size: the final revision is 18% larger than the base in placed cell area
