@@ -77,7 +77,7 @@ signoff:
 	for rev in $(SIGNOFF_REVS); do \
 	    $(MAKE) flow-views-$$rev FLOW_THREADS=$(THREADS) || { echo "USR signoff: views of $$rev failed"; status=1; }; \
 	done; \
-	$(MAKE) flow-outline || { echo "USR signoff: outline check failed"; status=1; }; \
+	$(MAKE) flow-outline FLOW_OUTLINE_STAGE=final || { echo "USR signoff: outline check failed"; status=1; }; \
 	for rev in $(SIGNOFF_REVS); do \
 	    $(MAKE) signoff-checks-$$rev || { echo "USR signoff: own checks of $$rev failed"; status=1; }; \
 	done; \

@@ -35,7 +35,7 @@ flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_env,$(1)) bash -o p
 
 FLOW_CONSTRAINTS = $(FLOW_ROOT)/constraints/usr_func.sdc $(FLOW_ROOT)/flow/setup.tcl
 
-.PHONY: flow-synth-% flow-floorplan-% flow-scan-% flow-pdn-% flow-global-% flow-place-% flow-route-% flow-check-% flow-ci flow-outline \
+.PHONY: flow-synth-% flow-floorplan-% flow-scan-% flow-pdn-% flow-global-% flow-place-% flow-route-% flow-check-% flow-ci flow-outline flow-outline-test \
 	flow-cts-% flow-routed-% flow-eco-% flow-final-% flow-gds-% flow-views-% flow-skew-% flow-skew-final-%
 .NOTINTERMEDIATE: $(FLOW_BUILD)/%/synth.v $(FLOW_BUILD)/%/floorplan.odb $(FLOW_BUILD)/%/scan.odb \
 	$(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/global.odb $(FLOW_BUILD)/%/placed.odb \
@@ -67,7 +67,7 @@ $(FLOW_BUILD)/%/global.odb: $(FLOW_BUILD)/%/pdn.odb $(FLOW_ROOT)/flow/global_pla
 $(FLOW_BUILD)/%/placed.odb: $(FLOW_BUILD)/%/global.odb $(FLOW_ROOT)/flow/detail_place.tcl $(FLOW_ROOT)/flow/vt_swap.tcl
 	$(call flow_stage,$*,detail_place)
 
-$(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/placed.odb $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/clock_split.tcl $(FLOW_ROOT)/flow/hold_classes.tcl $(FLOW_ROOT)/flow/scan_reorder.tcl $(FLOW_ROOT)/flow/port_skew.tcl
+$(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/placed.odb $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/clock_split.tcl $(FLOW_ROOT)/flow/port_skew.tcl
 	$(call flow_stage,$*,cts)
 
 $(FLOW_BUILD)/%/global_routed.odb: $(FLOW_BUILD)/%/cts.odb $(FLOW_ROOT)/flow/route.tcl
@@ -153,6 +153,13 @@ flow-ci: $(FLOW_BUILD)/base/global.odb
 	$(call flow_stage,base,ci_checks)
 
 # Final revision against the base outline, pins and macros
-flow-outline: $(FLOW_BUILD)/base/floorplan.odb $(FLOW_BUILD)/fcs/floorplan.odb
-	USR_BASE_DB=$(FLOW_BUILD)/base/floorplan.odb USR_FINAL_DB=$(FLOW_BUILD)/fcs/floorplan.odb \
+# FLOW_OUTLINE_STAGE=final compares the routed databases.
+FLOW_OUTLINE_STAGE ?= floorplan
+
+flow-outline: $(FLOW_BUILD)/base/$(FLOW_OUTLINE_STAGE).odb $(FLOW_BUILD)/fcs/$(FLOW_OUTLINE_STAGE).odb
+	USR_BASE_DB=$(FLOW_BUILD)/base/$(FLOW_OUTLINE_STAGE).odb USR_FINAL_DB=$(FLOW_BUILD)/fcs/$(FLOW_OUTLINE_STAGE).odb \
 		openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/check_outline.tcl
+
+# Outline check on altered copies of the base floorplan, checked against itself
+flow-outline-test: $(FLOW_BUILD)/base/floorplan.odb
+	cd $(FLOW_ROOT) && tests/outline/outline_negative.sh $< $<

@@ -89,7 +89,7 @@ adds the scan order (`runs/pass9.rst`). Runs `pass3` and `pass4` are the frozen 
 | Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script, which takes only registers wired straight to a port, reads at most 34.9 ps (base) and 25.4 ps (final) | `pass6` |
 | Utilization | 52% final, about 48% base | final 52.0%, base 44.2% (open) | `pass8` |
 | Outline | 1.4:1, long west and east edges | 233.982 by 327.510 um core | `place-234` |
-| Same outline, pins and macros | script finds every final pin and macro at the base's place | 750 pins and 18 macros matched | `place-234` |
+| Same outline, pins and macros | script finds every final pin and macro at the base's place | 750 pins and 18 macros matched; the check fails on copies with one pin moved, one macro turned, and both (`tests/outline/outline_negative.sh`, `runs/outline-check.rst`); `make signoff` compares the routed databases | `place-234`, `outline-check` |
 | SLVT | at most 25% of cells | placed base 19.0% and final 19.2%, base 17.5% after the clock tree stage | `pass8` |
 | Size | about 50,000 instances (the requirements' estimate); corrected to 160,000 synthesized cells for the final revision, buffers and ties aside, with the lock's ceiling of 320,000 (sign-off bar 1.5 times that) | the sign-off's size check counts 128,754 (base) and 156,768 (final) synthesized cells, buffers and ties aside, and passes both; placed: base 160,276, final 190,414 cells | `pass8` |
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the placed netlist of both revisions | `make scan-sim` |
@@ -225,6 +225,6 @@ needs Debian's `rumur`.
 | `make scan-sim REV=base` | shifts every scan chain of the routed netlist (`SCAN_SIM_STAGE=cts` for the database after the clock tree) |
 | `make xcheck REV=base` | four-state check of the control outputs after reset |
 | `make views REV=base` | hand-off views of one revision |
-| `make signoff` | both revisions to GDS and views, the outline check, each revision's own checks (targets, port register skew, scan shift, four-state) and `signoff run` on each; every step runs, and the target exits non-zero if any step fails or any revision's verdict is not SIGNOFF PASS |
+| `make signoff` | both revisions to GDS and views, the outline check on the routed databases, each revision's own checks (targets, port register skew, scan shift, four-state) and `signoff run` on each; every step runs, and the target exits non-zero if any step fails or any revision's verdict is not SIGNOFF PASS |
 
 `.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `76e39e8` with an empty HOME it passed in 66 minutes (3,941 s) beside the flow runs of run `pass9`; from commit `d8c87f3` beside a detailed route it took 33 minutes (1,984 s).
