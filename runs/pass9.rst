@@ -190,8 +190,9 @@ registers need hold delay against the input budget.
 The flow's rule for detailed routing, setup within about 25 ps on the global
 routes, is not met, so run pass9r-base was not routed in detail. The final
 revision's global route (run pass9r-fcs) read -58.0 ps after design repair and
--40.3 ps (TNS -5.1 ns) after the setup repair, and was still in its hold
-repair at the end of this run record.
+-40.3 ps (TNS -5.1 ns) after the setup repair, and ended at -40.6 ps
+(TNS -5.5 ns) with no overflow. Its hold repair placed only 13 delay cells and
+left hold at -13.6 ps, where a delay cell would take a setup path below zero.
 
 .. image:: pass9r-base-global-routed.png
    :width: 400

@@ -95,3 +95,4 @@ pass9-base,2026-12-24,f2be176 (RTL of a41de9c),base,global route,-41.3,-5.2,-25.
 pass9-fcs,2026-12-24,f2be176 (RTL of a41de9c),fcs,clock tree,-58.9,-2.2,-14.9,,,,,208164 cells; -57.3 ps after the hold repair (pass8: -134.8 ps); 59 clock pins over 60 ps at slow; port registers within skew
 pass9r-base,2026-12-24,70a2c37 (RTL of a41de9c),base,clock tree,-37.2,-4.4,-73.4,,,,,167162 cells; scan chains ordered by clock leaf (leaf changes 28111 to 8816); 2726 delay cells; -38.0 ps after the hold repair; 7 port registers miss hold by up to 14.2 ps before legalization; 119 clock pins over 60 ps at slow
 pass9r-base,2026-12-24,70a2c37 (RTL of a41de9c),base,global route,-46.4,-5.9,-1.6,0,,,,3318 hold buffers at a 10 ps margin (about 75 minutes); -46.4 ps after the setup repair too; 513 failing endpoints (packer head to byte stage worst); not routed in detail (setup not within 25 ps)
+pass9r-fcs,2026-12-24,70a2c37 (RTL of a41de9c),fcs,global route,-40.6,-5.5,-13.6,0,,,,-40.3 ps after the setup repair; the hold repair placed 10 + 3 delay cells and left 13.6 ps where a delay cell would take a setup path below zero; not routed in detail
