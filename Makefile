@@ -6,7 +6,7 @@ MUTANT_THREADS ?= 12
 SIGNOFF ?= signoff
 PYTHON  ?= python3
 
-.PHONY: all cases cases-check bench bench-all mutants model ci signoff signoff-checks-% views clean
+.PHONY: all cases cases-check bench bench-all mutants model ci ci-rtl ci-base ci-fcs signoff signoff-checks-% views clean
 
 all: bench-all
 
@@ -53,18 +53,29 @@ xcheck:
 # Hand-off views of one revision: GDS, LEF, Liberty, netlist, SPEF, SDC
 views: flow-views-$(REV)
 
-# Continuous integration: bench and mutants on both revisions, then the base
-# revision through global placement with its constraint and target checks, placed
-# without the timing mode
+# Continuous integration
+# Three lanes run side by side: bench, mutants, coverage and the four-state check of both
+# revisions; the base revision through global placement with its constraint and target checks,
+# placed without the timing mode; and the final revision's synthesis. The outline check then
+# compares the two floorplans.
 ci:
 	$(MAKE) cases-check
+	$(MAKE) -j3 ci-rtl ci-base ci-fcs
+	$(MAKE) flow-outline FLOW_THREADS=8
+
+ci-rtl:
 	$(SIGNOFF) run signoff/usr.toml -D rev=base -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-base
 	$(SIGNOFF) run signoff/usr.toml -D rev=fcs -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-fcs
 	$(MAKE) xcheck REV=base
 	$(MAKE) xcheck REV=fcs
+
+ci-base:
 	$(MAKE) flow-ci FLOW_THREADS=8 USR_GPL_TIMING=0
 	$(MAKE) flow-check-base FLOW_THREADS=8 USR_GPL_TIMING=0
 	$(SIGNOFF) run signoff/usr.toml -D rev=base -j $(THREADS) --early build/base/placed.odb
+
+ci-fcs:
+	$(MAKE) flow-synth-fcs
 
 # Full sign-off: both revisions from synthesis to GDS and views, the project's own layout
 # checks, and the sign-off command on each. Every step runs, whatever the ones before it gave;
