@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 read_views
-read_db $build/global_routed.odb
+read_db $build/global_skewed.odb
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports

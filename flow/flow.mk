@@ -39,7 +39,7 @@ FLOW_CONSTRAINTS = $(FLOW_ROOT)/constraints/usr_func.sdc $(FLOW_ROOT)/flow/setup
 	flow-cts-% flow-routed-% flow-eco-% flow-final-% flow-gds-% flow-views-% flow-skew-% flow-skew-final-%
 .NOTINTERMEDIATE: $(FLOW_BUILD)/%/synth.v $(FLOW_BUILD)/%/floorplan.odb $(FLOW_BUILD)/%/scan.odb \
 	$(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/global.odb $(FLOW_BUILD)/%/placed.odb \
-	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds
+	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds
 
 # Synthesis
 $(FLOW_BUILD)/%/synth.v: $(USR_RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/usr_func.sdc
@@ -73,7 +73,11 @@ $(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/placed.odb $(FLOW_ROOT)/flow/cts.tcl $(
 $(FLOW_BUILD)/%/global_routed.odb: $(FLOW_BUILD)/%/cts.odb $(FLOW_ROOT)/flow/route.tcl
 	$(call flow_stage,$*,route)
 
-$(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/global_routed.odb $(FLOW_ROOT)/flow/detail_route.tcl
+# Useful skew on the global routes
+$(FLOW_BUILD)/%/global_skewed.odb: $(FLOW_BUILD)/%/global_routed.odb $(FLOW_ROOT)/flow/skew.tcl
+	$(call flow_stage,$*,skew)
+
+$(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_ROOT)/flow/detail_route.tcl
 	$(call flow_stage,$*,detail_route)
 
 # Timing repair on the routed database
