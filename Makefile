@@ -50,8 +50,8 @@ scan-sim: $(FLOW_BUILD)/$(REV)/$(SCAN_SIM_STAGE).odb
 xcheck:
 	FLOW_HOME=$(FLOW_HOME) tests/xcheck/xcheck.sh $(REV)
 
-# Hand-off views of one revision: GDS, LEF, Liberty, netlist, SPEF, SDC
-views: flow-views-$(REV)
+# Hand-off views of one revision: GDS, LEF, Liberty, netlist, SPEF, SDC, then their read-back
+views: flow-views-$(REV) flow-views-readback-$(REV)
 
 # Continuous integration: bench and mutants on both revisions, then the base
 # revision through global placement with its constraint and target checks, placed

@@ -14,9 +14,35 @@ Views
 revision from its routed database: GDS, LEF abstract, Liberty timing views for
 the slow and fast corners, the netlist, SPEF for each corner and the SDC. Each
 Liberty view is written in a session of its own with one corner loaded, from
-constraints without a driving cell on the clock ports. Both revisions share
-one outline, one pin placement and one macro placement, so either can be
-dropped into the same hole.
+constraints without driving cells or output loads, so that the load you place
+on an output at the top is counted once. Both revisions share one outline, one
+pin placement and one macro placement, so either can be dropped into the same
+hole.
+
+The same target then reads the views back at each corner
+(``make flow-views-readback-base`` alone). The block is timed from its routed
+database and SPEF, and the LEF and Liberty view in a small top that places the
+block as a macro. Both sides set every external delay to zero at the clock of
+its port and leave out derates, because the Liberty view carries none and the
+top applies its own. The setup and hold slack of every input and the latest
+clock-to-output arrival of every output are compared, and the check fails when
+any of them differs by more than 5 ps, or when a port, a pin or a figure is
+missing on either side. The comparison is written to
+``reports/views_readback_slow.rpt`` and ``views_readback_fast.rpt`` in the
+revision's build folder. ``make flow-views-readback-test`` shows the check
+failing on altered copies of the base revision's slow views.
+
+Two limits of the Liberty views must be allowed for at the top:
+
+- Each output has one clock-to-output arc, taken from the latest arrival, so
+  the earliest arrival is overstated by the spread between the block's own
+  latest and earliest paths to the port. The read-back lists this difference
+  for every output without failing on it, and the hold margin of paths from the
+  block must cover it.
+- An input's setup arc is written as a margin less the block's own clock
+  insertion delay. Under ``set_max_delay -ignore_clock_latency``, as used for
+  ``core_rst_n`` and ``rng_rst_n``, the view is therefore optimistic by that
+  delay, and the read-back fails at these two ports.
 
 .. note::
 

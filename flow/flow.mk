@@ -36,10 +36,11 @@ flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_env,$(1)) bash -o p
 FLOW_CONSTRAINTS = $(FLOW_ROOT)/constraints/usr_func.sdc $(FLOW_ROOT)/flow/setup.tcl
 
 .PHONY: flow-synth-% flow-floorplan-% flow-scan-% flow-pdn-% flow-global-% flow-place-% flow-route-% flow-check-% flow-ci flow-outline flow-outline-test \
-	flow-cts-% flow-routed-% flow-eco-% flow-final-% flow-gds-% flow-views-% flow-skew-% flow-skew-final-%
+	flow-cts-% flow-routed-% flow-eco-% flow-final-% flow-gds-% flow-views-% flow-views-readback-% flow-views-readback-test flow-skew-% flow-skew-final-%
 .NOTINTERMEDIATE: $(FLOW_BUILD)/%/synth.v $(FLOW_BUILD)/%/floorplan.odb $(FLOW_BUILD)/%/scan.odb \
 	$(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/global.odb $(FLOW_BUILD)/%/placed.odb \
-	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds
+	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds \
+	$(FLOW_BUILD)/%/views/usr.lef $(FLOW_BUILD)/%/views/usr_slow.lib $(FLOW_BUILD)/%/views/usr_fast.lib
 
 # Synthesis
 $(FLOW_BUILD)/%/synth.v: $(USR_RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/usr_func.sdc
@@ -110,15 +111,36 @@ $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb
 flow_view = $(call flow_env,$(1)) USR_VIEW_CORNER=$(2) bash -o pipefail -c \
 	'openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/$(1)/logs/views_$(2).log'
 
-flow-views-%: $(FLOW_BUILD)/%/final.gds
+FLOW_VIEWS = $(FLOW_BUILD)/%/views/usr.lef $(FLOW_BUILD)/%/views/usr_slow.lib $(FLOW_BUILD)/%/views/usr_fast.lib
+
+$(FLOW_VIEWS) &: $(FLOW_BUILD)/%/final.odb $(FLOW_ROOT)/flow/views.tcl $(FLOW_CONSTRAINTS)
 	$(call flow_view,$*,slow)
 	$(call flow_view,$*,fast)
+
+flow-views-%: $(FLOW_BUILD)/%/final.gds $(FLOW_VIEWS)
 	cp $(FLOW_BUILD)/$*/final.gds $(FLOW_BUILD)/$*/views/usr.gds
 	cp $(FLOW_BUILD)/$*/final.v $(FLOW_BUILD)/$*/views/usr.v
 	cp $(FLOW_BUILD)/$*/final.sdc $(FLOW_BUILD)/$*/views/usr.sdc
 	cp $(FLOW_BUILD)/$*/final_slow.spef $(FLOW_BUILD)/$*/views/usr_slow.spef
 	cp $(FLOW_BUILD)/$*/final_fast.spef $(FLOW_BUILD)/$*/views/usr_fast.spef
 	ls -l $(FLOW_BUILD)/$*/views
+
+# Read-back of the views
+# At each corner the block is timed first, then the views in a small top, which compares the two.
+# Both corners run, and the target fails if either failed.
+flow_readback = $(call flow_env,$(1)) USR_VIEW_CORNER=$(2) USR_READBACK_SIDE=$(3) bash -o pipefail -c \
+	'openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/views_readback.tcl 2>&1 | tee $(FLOW_BUILD)/$(1)/logs/readback_$(3)_$(2).log'
+
+flow-views-readback-%: $(FLOW_VIEWS) $(FLOW_ROOT)/flow/views_readback.tcl
+	@status=0; \
+	for corner in slow fast; do \
+	    { $(call flow_readback,$*,$$corner,block) && $(call flow_readback,$*,$$corner,model); } || status=1; \
+	done; \
+	exit $$status
+
+# Read-back on altered copies of the slow views, outside CI
+flow-views-readback-test: $(subst %,base,$(FLOW_VIEWS))
+	cd $(FLOW_ROOT) && tests/views/readback_negative.sh $(FLOW_BUILD)/base
 
 flow-synth-%: $(FLOW_BUILD)/%/synth.v ;
 flow-floorplan-%: $(FLOW_BUILD)/%/floorplan.odb ;

@@ -12,12 +12,15 @@ read_db $build/final.odb
 set_parasitics_defaults
 read_spef $build/final_$corner.spef
 
-# Read the constraints without driving cells
+# Read the constraints without driving cells or output loads
 # write_timing_model counts an input's driving cell into every arc, which hides hold at the top.
+# It also keeps the output load in the clock-to-output tables, which then count the top's own
+# load a second time, so the outputs are left unloaded.
 set source [open $root/constraints/usr_func.sdc]
 set copy [open $views/usr_func_no_drive.sdc w]
 foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* [string trim $line]]} {
+    set command [string trim $line]
+    if {![string match set_driving_cell* $command] && ![string match {set_load * \[all_outputs\]} $command]} {
         puts $copy $line
     }
 }

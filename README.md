@@ -224,7 +224,8 @@ needs Debian's `rumur`.
 | `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; the final stage reads the routed database unless `USR_ECO=1` puts the ECO stage in) |
 | `make scan-sim REV=base` | shifts every scan chain of the routed netlist (`SCAN_SIM_STAGE=cts` for the database after the clock tree) |
 | `make xcheck REV=base` | four-state check of the control outputs after reset |
-| `make views REV=base` | hand-off views of one revision |
+| `make views REV=base` | hand-off views of one revision, then their read-back against the block at each corner |
+| `make flow-views-readback-test` | the read-back on altered copies of the base revision's slow views (outside CI) |
 | `make signoff` | both revisions to GDS and views, the outline check on the routed databases, each revision's own checks (targets, port register skew, scan shift, four-state) and `signoff run` on each; every step runs, and the target exits non-zero if any step fails or any revision's verdict is not SIGNOFF PASS |
 
 `.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `76e39e8` with an empty HOME it passed in 66 minutes (3,941 s) beside the flow runs of run `pass9`; from commit `d8c87f3` beside a detailed route it took 33 minutes (1,984 s).
