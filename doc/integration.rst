@@ -39,10 +39,13 @@ Two limits of the Liberty views must be allowed for at the top:
   latest and earliest paths to the port. The read-back lists this difference
   for every output without failing on it, and the hold margin of paths from the
   block must cover it.
-- An input's setup arc is written as a margin less the block's own clock
-  insertion delay. Under ``set_max_delay -ignore_clock_latency``, as used for
-  ``core_rst_n`` and ``rng_rst_n``, the view is therefore optimistic by that
-  delay, and the read-back fails at these two ports.
+- An input's setup arc counts from the clock at the block's clock pin, so it
+  includes the block's clock insertion delay. The block bounds ``core_rst_n``
+  and ``rng_rst_n`` by one period of their clock without that delay
+  (``set_max_delay -ignore_clock_latency``), which the view cannot express. At
+  the top, time these two inputs against the block's constraints, not against
+  the view, which is optimistic there by the insertion delay. The read-back
+  compares them with the latency counted on both sides.
 
 .. note::
 

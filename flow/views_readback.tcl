@@ -26,7 +26,9 @@ proc need_files {args} {
 # Each port delay is set to 0 relative to the clock at its port, without the mean-arrival
 # reference pin, so both sides time the port alone. Driving cells are left out as in the views.
 # Derates are left out too, because write_timing_model sets them aside while it writes the model,
-# and the top applies its own.
+# and the top applies its own. The reset inputs' maximum delays lose -ignore_clock_latency, because
+# the model's arcs count from the clock at the block's pin like every other arc, and the block's
+# own bound is stricter by the insertion delay (see the integration notes).
 proc write_zero_delay_sdc {file} {
     global root
     set source [open $root/constraints/usr_func.sdc]
@@ -37,6 +39,9 @@ proc write_zero_delay_sdc {file} {
             continue
         }
         regsub -all {\[at_mean_arrival (\S+)\]} $line {[list -clock \1]} line
+        if {$command eq "set_max_delay"} {
+            regsub -all { -ignore_clock_latency} $line {} line
+        }
         if {$command in {set_input_delay set_output_delay}} {
             regsub -all {(^|\s)-?[0-9]+(\.[0-9]+)?(?=\s|$)} $line {\10} line
         }
