@@ -86,7 +86,7 @@ SIGNOFF_REVS = base fcs
 signoff:
 	@status=0; \
 	for rev in $(SIGNOFF_REVS); do \
-	    $(MAKE) flow-views-$$rev FLOW_THREADS=$(THREADS) || { echo "USR signoff: views of $$rev failed"; status=1; }; \
+	    $(MAKE) views REV=$$rev FLOW_THREADS=$(THREADS) || { echo "USR signoff: views or their read-back of $$rev failed"; status=1; }; \
 	done; \
 	$(MAKE) flow-outline FLOW_OUTLINE_STAGE=final || { echo "USR signoff: outline check failed"; status=1; }; \
 	for rev in $(SIGNOFF_REVS); do \
