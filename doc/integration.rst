@@ -3,9 +3,8 @@ USR integration notes
 
 The USR block is placed once per chip, between the LDPC decoder cluster on its
 west edge and the packet buffer on its east edge, with the register ring and
-the block's clocks, resets and scan ports on its south edge. This note gives
-what you need to place and connect it. The ports and the behaviour at them are
-specified in the interface document.
+the block's clocks, resets and scan ports on its south edge. The ports and the
+behaviour at them are specified in the interface document.
 
 Views
 -----
@@ -52,6 +51,101 @@ Two limits of the Liberty views must be allowed for at the top:
    No routed database exists yet, so no view has been delivered. See the
    README for the state of the block.
 
+Outline and pins
+----------------
+
+The die is 236.142 by 329.670 um, and the core lies 1.080 um (four rows)
+inside it on every side. The pins below were counted on the clock tree
+databases of runs ``pass9r-base`` and ``pass9r-fcs``, which give the same
+figures. The north edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 7 7 7 27 20
+
+   * - Interface
+     - Edge
+     - Layer
+     - In
+     - Out
+     - Pin centres along the edge (um)
+     - Closest pitch (um)
+   * - Decoder link (``dl_*``)
+     - west
+     - M4
+     - 297
+     - 2
+     - 85.356 to 244.332
+     - 0.528
+   * - Packet-buffer stream (``pb_*``)
+     - east
+     - M4
+     - 1
+     - 314
+     - 85.356 to 244.332
+     - 0.480
+   * - Register ring (``rng_in_*``, ``rng_out_*``)
+     - south
+     - M5
+     - 49
+     - 49
+     - 1.308 to 42.924
+     - 0.384
+   * - Clocks and resets
+     - south
+     - M5
+     - 4
+     - 0
+     - 43.308 to 44.604
+     - 0.432
+   * - Scan (``scan_*``)
+     - south
+     - M5
+     - 18
+     - 16
+     - 45.036 to 59.196
+     - 0.384
+   * - Total
+     -
+     -
+     - 369
+     - 381
+     -
+     -
+
+Positions are measured from the die's south-west corner. Every pin is one
+rectangle on the die edge, 0.024 um wide and 0.192 um deep, centred on a
+routing track of its layer. From west to east the clock and reset pins are
+``rng_clk``, ``rng_rst_n``, ``core_rst_n`` and ``core_clk``. M4 runs east and
+west and M5 north and south in the kit, so every pin is reached in its
+layer's preferred direction from outside the die. The west and east pin rows
+face the central band between the two tiers of context macros, and the south
+pins lie under the south-west corner, where the ring node and the register
+block are placed.
+
+What the top must keep clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No keep-out distance is set around the block. Its abstract is
+written with every occupied layer obstructed over the whole outline, and the
+block uses M1 to M9 (signals on M2 to M7, the power grid on M1, M2 and M5 to
+M9, the macros up to M4). The top can therefore route nothing across the
+block below the Pad layer, and must take its own nets around it.
+
+Keep top-level macros, routing blockages and straps out of the approach to
+the pin rows: M4 in front of the west and east rows, and M5 in front of the
+south row. The link and the stream each bring about 300 pins to an edge at a
+pitch of about 0.5 um, and the top needs the tracks beside the edge to fan
+them out. The block's macros stand on its core boundary, so the 1.080 um
+margin inside the die edge is all that separates them from the top. The
+block needs no halo of its own outside the die.
+
+The supply pins are the block's M8 and M9 straps, which end at the core
+boundary. The abstract obstructs M8 and M9 everywhere else in the outline, so
+the top connects to the straps with vias from above, not by running its own
+straps into them. Keep the top's M8 and M9 off the outline apart from those
+connections.
+
 Clocks and resets
 -----------------
 
@@ -75,9 +169,124 @@ Clocks and resets
      - asynchronous
      - Synchronized inside the block
 
-``core_rst_n`` must also reset the decoder link's sender and the packet
-buffer's stream input. A core reset clears every flow context, so a frame that
-was open at the packet buffer can no longer be closed from inside the block.
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on M5 at the south edge. Two buffers carry it from the
+pin to the middle of the core, where the clock gates hang on a tree of their
+own and the ungated registers on a register tree of nine levels. The macro
+clock pins hang on the nearest leaf of the register tree. ``rng_clk`` feeds
+only the ring node, beside its pin.
+
+The figures below come from the clock tree stage, with placement parasitics
+and the clock wires estimated on M5, at the slow (SS) and fast (FF) corners.
+They are not from a routed database. The insertion delay at the registers at
+each corner on a routed database will be given from the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Base
+     - Final
+     - Run
+   * - Mean arrival at the ungated registers, SS
+     - 594 ps, 8.7 ps standard deviation
+     -
+     - ``pass8-base``
+   * - Mean of each clock gate's registers against the ungated mean, SS
+     - -50 to +90 ps
+     -
+     - ``pass8-base``
+   * - Macro clock pins against the ungated mean, SS
+     - +20 to +55 ps
+     -
+     - ``pass8-base``
+   * - Mean arrival at the ``core_clk`` port registers, SS
+     - 569.7 ps
+     - 583.3 ps
+     - ``pass9r``
+   * - Mean arrival at the ``core_clk`` port registers, FF
+     - 352.2 ps
+     - 360.4 ps
+     - ``pass9r``
+   * - Mean arrival at the ``rng_clk`` port registers, SS
+     - 126.4 ps
+     - 115.0 ps
+     - ``pass9r``
+   * - Mean arrival at the ``rng_clk`` port registers, FF
+     - 68.8 ps
+     - 61.0 ps
+     - ``pass9r``
+   * - Register clock pins with a slew over 60 ps, SS
+     - 119
+     -
+     - ``pass9r-base``
+
+Run ``pass9`` rebuilt the tree of run ``pass8`` and gave the same insertion
+figures, and run ``pass9r`` took that tree with the scan chains ordered by
+clock leaf. The port registers of every interface lay within the skew limit
+of the port budgets at both corners in both revisions of run ``pass9r``. The
+port budgets are counted from the mean arrival at the port registers, not
+from the clock pin, so balance the neighbours' clocks against that arrival.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. In the core domain the synchronizer output is
+repeated in one register for each unit (8 in the base, 9 in the final
+revision), which is set with the pin and released one edge after the
+synchronizer. The synchronizers and these copies are the only registers with
+an asynchronous set. Every other register resets synchronously, so a
+domain's outputs take their reset values from its second clock edge after
+the pin falls. Keep the clock of a domain running while its reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * -
+     - ``core_rst_n`` alone
+     - ``rng_rst_n`` alone
+   * - Cleared
+     - The staging buffer, every flow context, every counter and the output
+       FIFO. The core's ready flag to the ring node falls.
+     - The ring node. Flits inside it are lost. The request bus to the core
+       keeps its value.
+   * - Release
+     - The units leave reset three ``core_clk`` cycles after the pin rises,
+       and then write the initial context of all 1,024 flows. ``dl_ready``
+       rises 261 cycles after the pin rises. Until then ``dl_ready``,
+       ``dl_credit`` and ``pb_tvalid`` stay low and link beats are ignored.
+     - A flit that arrives at the second ``rng_clk`` edge after the pin rises
+       is dropped, and flits are taken from the third edge on.
+   * - The other domain
+     - The ring node keeps running and answers every access with an error
+       response until the initialization ends. An access that was waiting
+       for the core gets an error response, unless the core had already
+       completed it.
+     - The data path keeps running. An access that was waiting for the core
+       is abandoned without a response, and the core side finishes its half
+       of the handshake alone. A write may or may not take effect, and a
+       flow set-up is applied once or not at all.
+
+The two resets are independent, and either can be asserted alone at any
+time. The top must keep these rules:
+
+- At power-up, assert both resets. Before its first reset a domain's outputs
+  hold their power-up values, and the ring node learns that the core is ready
+  only from a core reset.
+- ``core_rst_n`` must also reset the decoder link's sender and the packet
+  buffer's stream input. A core reset clears every flow context, so a frame
+  that was open at the packet buffer can no longer be closed from inside the
+  block. The sender must hold its credit count at zero while ``dl_ready`` is
+  low.
+- After a ring reset, the ring master must read back the target of an access
+  that got no response before it retries.
+- Time the release of both pins against the block's constraints, as the
+  Views section describes.
 
 Port budgets
 ------------
@@ -115,19 +324,183 @@ must leave idle slots for responses and must keep at most one request
 outstanding to the block. The ID register (address 0x00) tells the two
 revisions apart.
 
-Scan
-----
-
-The block has 16 scan chains, 15 on ``core_clk`` and 1 on ``rng_clk``, between
-``scan_in[i]`` and ``scan_out[i]``. ``scan_en`` selects shift, and
-``scan_mode`` opens every clock gate. Both must be held at 0 in functional
-mode. Shift runs at 100 MHz.
-
 Power
 -----
 
-The block's supply pins are its M8 and M9 straps. The static IR drop limit of
-3% per rail is shared with the chip level, since the drops of the two levels
-add. The SRAM power estimates used for the block's power figures are 2.0 mW per
+The grid uses M1 and M2 rails on every row, straps on M5 to M9, and a denser
+grid of M5 and M7 over the output FIFO macros. Its pitches are given in the
+Floorplan section of the specification. The supply pins are the straps of
+the two top layers, counted on the clock tree database of run
+``pass9r-base``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Layer
+     - ``VDD``
+     - ``VSS``
+     - Straps
+   * - M9
+     - 22
+     - 22
+     - North to south, 1.6 um wide and 327.528 um long, 10.8 um apart
+   * - M8
+     - 30
+     - 31
+     - East to west, 1.6 um wide and 233.982 um long, 10.8 um apart
+
+On the sustained workload of the testbench, the final revision draws
+189.5 mW (full sign-off of run ``pass6-fcs``). No figure was recorded for the
+base revision. The power and the drop below are estimates, because the
+macros count only their Liberty power and the SRAM estimates of 2.0 mW per
 ``fakeram_256x128``, 2.2 mW per ``fakeram7_64x256`` and 1.5 mW per
 ``fakeregfile_128x64``.
+
+The static IR drop limit of 3% per rail is shared with the chip level, since
+the drops of the two levels add. The block's own drop, from the full sign-off
+of run ``pass6``, leaves the top the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Revision
+     - Block, ``VDD``
+     - Block, ``VSS``
+     - Left to the top, ``VDD``
+     - Left to the top, ``VSS``
+   * - Base
+     - 1.12% (7.86 mV)
+     - 1.31% (9.14 mV)
+     - 1.88%
+     - 1.69%
+   * - Final
+     - 1.05%
+     - 1.34%
+     - 1.95%
+     - 1.66%
+
+Since either revision fills the same place, keep the top's drop at the
+block's straps within 1.88% on ``VDD`` and 1.66% on ``VSS``. The block's drop
+was computed with every M9 strap of a net held at the supply, so connect the
+top's grid to all 22 straps of each net. Run ``pass6`` routed the RTL of
+commit ``2c41ef6``, an older database than the current RTL and flow, on the
+same grid as the current flow. The drop of the current RTL has not been
+measured.
+
+Scan
+----
+
+The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``.
+Every flip-flop is on a chain except the two reset synchronizers and the core
+reset copies, whose asynchronous set the kit's scan flip-flop lacks (12
+flip-flops in the base, 13 in the final revision). Chains 0 to 14 shift on
+``core_clk`` and chain 15 on ``rng_clk``, and no chain mixes clocks.
+
+To shift, hold ``scan_en`` and ``scan_mode`` at 1, keep both reset pins high,
+and run both clocks at 100 MHz. ``scan_en`` selects the scan input of every
+flip-flop, and ``scan_mode`` opens every clock gate. Both must be held at 0 in
+functional mode.
+
+Each flip-flop passes its inverted output to the next scan input, and no
+chain holds an inverter cell, so a chain with an odd number of cells inverts
+its data. The chains were traced from each ``scan_in`` port to its
+``scan_out`` on the clock tree databases of runs ``pass9r-base`` and
+``pass9r-fcs``, after the chains were ordered by clock leaf. They pass
+through 2 to 485 buffers each, and every scan flip-flop lies on exactly one
+chain (32,668 in the base, 36,714 in the final revision). The scan shift
+simulation shifted all 16 chains of the base bit-exact on the same database
+(run ``pass9r-base``).
+
+.. list-table:: Base revision, run ``pass9r-base``
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Chain
+     - Clock
+     - Cells
+     - Inverts
+   * - 0, 1, 2
+     - ``core_clk``
+     - 2,166
+     - no
+   * - 3
+     - ``core_clk``
+     - 2,165
+     - yes
+   * - 4
+     - ``core_clk``
+     - 2,167
+     - yes
+   * - 5 to 10
+     - ``core_clk``
+     - 2,166
+     - no
+   * - 11
+     - ``core_clk``
+     - 2,165
+     - yes
+   * - 12, 13, 14
+     - ``core_clk``
+     - 2,166
+     - no
+   * - 15
+     - ``rng_clk``
+     - 179
+     - yes
+
+.. list-table:: Final revision, run ``pass9r-fcs``
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Chain
+     - Clock
+     - Cells
+     - Inverts
+   * - 0, 2, 3, 4, 5, 7, 9, 10, 12, 14
+     - ``core_clk``
+     - 2,436
+     - no
+   * - 1, 6, 8, 11, 13
+     - ``core_clk``
+     - 2,435
+     - yes
+   * - 15
+     - ``rng_clk``
+     - 179
+     - yes
+
+A full load therefore takes 2,167 shift cycles in the base and 2,436 in the
+final revision.
+
+Open items
+----------
+
+The block is not signed off. These items are open and bear on the views and
+the figures in this note:
+
+- Setup at SS misses by 255.0 ps (base) and 366.2 ps (final) on the routed
+  databases of run ``pass6``. The current RTL and flow reach -46.4 ps at the
+  end of global route (run ``pass9r-base``), and have not been routed in
+  detail, so the Liberty views of the current design are not yet written.
+- Hold misses by up to 1.6 ps (base) and 11.9 ps (final) in functional mode,
+  and by up to 3.6 ps and 13.9 ps in shift mode (run ``pass6``).
+- Data slew exceeds its limit at SS on 671 pins (base) and 84 pins (final) of
+  run ``pass6``, on buffered wide nets.
+- Clock slew at TT reaches 201.5 ps against 60 ps behind the codeword
+  counters' clock gates, and 2 (base) and 4 (final) port registers lie over
+  the skew limit in the sign-off of run ``pass6``.
+- The clock tree misses the specification's targets of 450 ps insertion
+  delay and 15 ps between a clock gate's registers and the ungated mean (see
+  Clock tree above).
+- The ring reset synchronizer's removal check in shift mode and the
+  functional output budget of ``scan_out[14]`` failed in run ``pass6``. Both
+  pass in the sign-off's slack check of run ``pass7-base``, which has not had
+  a full sign-off.
+- The ECO stage has not run to the end on any routed database.
+- The sign-off record holds the final revision's figures only.
+- The base places at 44.2% utilization against the planned 48%, since the
+  final revision sets the shared outline.
+- The crossing check takes the core reset copies on their stated reason,
+  without verifying them.
