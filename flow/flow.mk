@@ -36,10 +36,10 @@ flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_env,$(1)) bash -o p
 FLOW_CONSTRAINTS = $(FLOW_ROOT)/constraints/usr_func.sdc $(FLOW_ROOT)/flow/setup.tcl
 
 .PHONY: flow-synth-% flow-floorplan-% flow-scan-% flow-pdn-% flow-global-% flow-place-% flow-route-% flow-check-% flow-ci flow-outline flow-outline-test \
-	flow-cts-% flow-routed-% flow-eco-% flow-final-% flow-gds-% flow-views-% flow-views-readback-% flow-views-readback-test flow-skew-% flow-skew-final-%
+	flow-cts-% flow-skewed-% flow-routed-% flow-eco-% flow-final-% flow-gds-% flow-views-% flow-views-readback-% flow-views-readback-test flow-skew-% flow-skew-final-%
 .NOTINTERMEDIATE: $(FLOW_BUILD)/%/synth.v $(FLOW_BUILD)/%/floorplan.odb $(FLOW_BUILD)/%/scan.odb \
 	$(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/global.odb $(FLOW_BUILD)/%/placed.odb \
-	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds \
+	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/skew_buffered.odb $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds \
 	$(FLOW_BUILD)/%/views/usr.lef $(FLOW_BUILD)/%/views/usr_slow.lib $(FLOW_BUILD)/%/views/usr_fast.lib
 
 # Synthesis
@@ -75,8 +75,11 @@ $(FLOW_BUILD)/%/global_routed.odb: $(FLOW_BUILD)/%/cts.odb $(FLOW_ROOT)/flow/rou
 	$(call flow_stage,$*,route)
 
 # Useful skew on the global routes
-$(FLOW_BUILD)/%/global_skewed.odb: $(FLOW_BUILD)/%/global_routed.odb $(FLOW_ROOT)/flow/skew.tcl
+$(FLOW_BUILD)/%/skew_buffered.odb: $(FLOW_BUILD)/%/global_routed.odb $(FLOW_ROOT)/flow/skew.tcl
 	$(call flow_stage,$*,skew)
+
+$(FLOW_BUILD)/%/global_skewed.odb: $(FLOW_BUILD)/%/skew_buffered.odb $(FLOW_ROOT)/flow/skew_repair.tcl
+	$(call flow_stage,$*,skew_repair)
 
 $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_ROOT)/flow/detail_route.tcl
 	$(call flow_stage,$*,detail_route)
@@ -153,6 +156,7 @@ flow-pdn-%: $(FLOW_BUILD)/%/pdn.odb ;
 flow-global-%: $(FLOW_BUILD)/%/global.odb ;
 flow-place-%: $(FLOW_BUILD)/%/placed.odb ;
 flow-cts-%: $(FLOW_BUILD)/%/cts.odb ;
+flow-skewed-%: $(FLOW_BUILD)/%/global_skewed.odb ;
 flow-routed-%: $(FLOW_BUILD)/%/route.odb ;
 flow-eco-%: $(FLOW_BUILD)/%/eco.odb ;
 flow-final-%: $(FLOW_BUILD)/%/final.odb ;

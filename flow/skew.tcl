@@ -46,7 +46,7 @@ proc gated_room {gated_clock} {
             if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
                 lappend nets [[$inst findITerm Y] getNet]
             } elseif {[string match ICG* $master]} {
                 lappend nets [[$inst findITerm GCLK] getNet]
@@ -76,6 +76,7 @@ set launch_reserve 10.0
 set buffer_step 20.0
 set buffer_count 0
 set delayed [dict create]
+set no_room [dict create]
 for {set round 1} {$round <= 4} {incr round} {
     set failing {}
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
@@ -99,6 +100,7 @@ for {set round 1} {$round <= 4} {incr round} {
         }
         if {$room - $buffer_step < $launch_reserve} {
             incr skipped
+            dict set no_room [get_full_name $pin] [format %.1f $room]
             continue
         }
         set iterm [sta::sta_to_db_pin $cell_pins(CLK)]
@@ -141,33 +143,10 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "USR skew: $buffer_count buffers delay [dict size $delayed] flip-flops"
 report_checks -corner slow -path_delay max -group_path_count 3 > $reports/skew_setup_slow.rpt
-
-# Repair setup and hold as at global route
-# The delayed clocks move hold misses onto the scan inputs and data inputs of the delayed
-# flip-flops, so hold is repaired again with the global route stage's 10 ps margin.
-repair_timing -setup -repair_tns 5 -max_iterations 100 -skip_last_gasp -verbose
-report_slack "setup repaired"
-set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -verbose
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 10 -verbose
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-set_dont_use $delay_cells
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/skew_congestion_timing.rpt
-check_placement -verbose
-estimate_parasitics -global_routing
-report_slack "timing repaired"
-report_checks -corner slow -path_delay max -group_path_count 3 > $reports/skew_repaired_setup_slow.rpt
-report_checks -corner fast -path_delay min -group_path_count 3 > $reports/skew_repaired_hold_fast.rpt
-
-# Check antennas on the new routes
-set antennas [check_antennas -report_file $reports/skew_antennas_global.rpt]
-puts "USR skew: $antennas antenna violations on the global routes"
-if {$antennas} {
-    repair_antennas -jumper_only -iterations 3
-    check_placement -verbose
+set out [open $reports/skew_no_room.rpt w]
+dict for {endpoint room} $no_room {
+    puts $out "$endpoint $room"
 }
-stage_done global_skewed
+close $out
+
+stage_done skew_buffered
