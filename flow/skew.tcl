@@ -46,11 +46,11 @@ proc gated_room {gated_clock} {
             if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+            if {[string match BUF* $master]} {
                 lappend nets [[$inst findITerm Y] getNet]
             } elseif {[string match ICG* $master]} {
                 lappend nets [[$inst findITerm GCLK] getNet]
-            } elseif {[string match SDFH* $master]} {
+            } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
                 set output [get_pins -quiet "[$inst getName]/QN"]
                 if {$output eq "" || [dict exists $::port_registers [string map {\\ {}} [$inst getName]]]} {
                     return -1
