@@ -464,6 +464,32 @@ the global routes to 10 ps above it, because hold at FF in run ``pass7-base``
 read 20 ps worse on the extracted routes than on the global routes. Neither
 repair may take a path below zero setup slack.
 
+Useful skew
+~~~~~~~~~~~
+
+After global route, most failing capture registers are clocked early and
+launch paths with room to spare. In run ``pass9r-base`` the worst endpoint,
+``u_packer.stage_bytes[60]``, was clocked at 521 ps against 621 ps at its
+launch register, and 503 of the 513 failing registers had more setup slack on
+the paths they launch than they lacked on the paths they capture. The flow
+therefore delays their clocks, on the global routes, in a stage of its own
+(``flow/skew.tcl``):
+
+- Each round takes every failing flip-flop whose launched paths keep at
+  least 10 ps of setup slack after a further 20 ps, and gives the flip-flops of
+  one leaf net a common BUFx2 between the leaf and their clock pins. The
+  design is timed again before the next round, and at most four rounds run.
+- A clock gate whose enable fails is treated the same way, through every
+  flip-flop below it, and only where nothing but buffers and flip-flops lies
+  below it.
+- Port registers keep their place on the tree, because the port budgets count
+  from the mean arrival there. Macros are left alone.
+
+Setup and hold are then repaired as at the end of global route, in a session
+of its own (``flow/skew_repair.tcl``). The rounds move hold misses onto the
+data and scan inputs of the delayed flip-flops, and the hold repair puts its
+delay cells there, on short paths.
+
 Size
 ----
 
