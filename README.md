@@ -33,7 +33,11 @@ tree stage's hold repair (run `pass8`: -36.0 ps before it and -154.7 ps after
 it) with 2,726 delay cells instead of 19,352, and ends its global route at
 -46.4 ps (TNS -5.9 ns) and hold -1.6 ps with no overflow (run `pass8`:
 -148.1 ps and -19.3 ns). It was not routed in detail, because setup on the
-global routes is not yet within 25 ps. The
+global routes is not yet within 25 ps. Run `pass10` adds a useful-skew stage
+after global route, which delays the clocks of failing flip-flops that have
+room on the paths they launch: the base then reads -15.7 ps (TNS -0.1 ns) on
+the global routes and the final revision -20.5 ps after its setup repair,
+both within 25 ps, and the base is being routed in detail. The
 specification now has a Clock tree section, whose insertion delay and gate
 skew targets the tree does not meet yet. Every miss stands in
 `signoff/pending` with its figure.
@@ -73,7 +77,9 @@ the RTL of commit `a41de9c` on the flow of commit `0b2fc1a`
 (`runs/pass8.rst`). Run `pass9` takes run `pass8`'s placed databases through
 the clock tree and global route stages of commit `f2be176` (`pass9-base`,
 `pass9-fcs`) and of commit `70a2c37` (`pass9r-base`, `pass9r-fcs`), which
-adds the scan order (`runs/pass9.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
+adds the scan order (`runs/pass9.rst`). Run `pass10` takes run `pass9r`'s
+global-routed databases through the useful-skew stage of commit `1ce21f5`
+(`runs/pass10.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
 `runs/pass4.rst`).
 
 | Target | Requirement | Result | Run |
@@ -83,8 +89,8 @@ adds the scan order (`runs/pass9.rst`). Runs `pass3` and `pass4` are the frozen 
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 19 of 20, final 30 of 30 and 18 of 20; the survivors are discussed in the Verification section of `doc/plan.rst` | `make ci` |
 | Coverage | 90% of lines and branches | base 98.0% and 98.0%, final 99.0% and 99.2% | `make ci` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns), routed final revision -366.2 ps (sign-off, 6,856 endpoints, -467.6 ns); on the RTL of `a41de9c`, placed -396.3 ps and routed -204.8 ps (base, flow's timer on extracted parasitics, -360.8 ns); with failing paths in SLVT, placed -22.5 ps (base, -54.9 ps TNS) and -10.1 ps (final), and -148.1 ps (-19.3 ns) at global route (base); with hold repaired without setup loss, -38.0 ps after the clock tree stage and -46.4 ps (-5.9 ns) at the end of global route (base) | `pass6`, `pass7-base`, `pass8`, `pass9r-base` |
-| Hold | 8 ps uncertainty | routed base -1.0 ps at SS and -1.6 ps at FF in mission mode, -3.6 ps at FF in shift mode; routed final revision -11.9 ps at FF in mission mode, -13.9 ps in shift mode (sign-off); run `pass7-base` -10.5 ps at FF (flow's timer) | `pass6`, `pass7-base` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns), routed final revision -366.2 ps (sign-off, 6,856 endpoints, -467.6 ns); on the RTL of `a41de9c`, placed -396.3 ps and routed -204.8 ps (base, flow's timer on extracted parasitics, -360.8 ns); with failing paths in SLVT, placed -22.5 ps (base, -54.9 ps TNS) and -10.1 ps (final), and -148.1 ps (-19.3 ns) at global route (base); with hold repaired without setup loss, -38.0 ps after the clock tree stage and -46.4 ps (-5.9 ns) at the end of global route (base); with useful skew, -15.7 ps (-0.1 ns) at the end of global route (base) and -20.5 ps after the setup repair (final) | `pass6`, `pass7-base`, `pass8`, `pass9r-base`, `pass10` |
+| Hold | 8 ps uncertainty | routed base -1.0 ps at SS and -1.6 ps at FF in mission mode, -3.6 ps at FF in shift mode; routed final revision -11.9 ps at FF in mission mode, -13.9 ps in shift mode (sign-off); run `pass7-base` -10.5 ps at FF (flow's timer); -10.6 ps at FF on the global routes of run `pass10-base`, at link port registers | `pass6`, `pass7-base`, `pass10-base` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
 | Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script, which takes only registers wired straight to a port, reads at most 34.9 ps (base) and 25.4 ps (final) | `pass6` |
 | Utilization | 52% final, about 48% base | final 52.0%, base 44.2% (open) | `pass8` |
@@ -147,6 +153,12 @@ Open (also in `signoff/pending`):
   reads -38.0 ps after the clock tree stage and -46.4 ps (TNS -5.9 ns, 513
   endpoints) at the end of global route, with the packer's head to its byte
   stage worst (`runs/pass9.rst`). Run `pass9` has not been routed in detail.
+  Most of those capture registers are clocked early, on the gate tree, and
+  have room on the paths they launch. The useful-skew stage of run `pass10`
+  delays 465 of their clocks with 356 buffers; after its repair the base reads
+  -15.7 ps (TNS -0.1 ns) on the global routes, with codeword counter 2's
+  increment worst, and the final revision -20.5 ps after the setup repair
+  (`runs/pass10.rst`). The walker's pointer loop has no room and stays as it is.
 - Clock tree: the specification's targets of 450 ps insertion delay and
   15 ps between a clock gate's registers and the ungated mean at SS are not
   met (594 ps, and -50 to +90 ps by gate, run `pass8-base`). A balance of the
@@ -221,11 +233,11 @@ needs Debian's `rumur`.
 | `make bench REV=base` | the testbench of one revision under `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (outside CI) |
-| `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; the final stage reads the routed database unless `USR_ECO=1` puts the ECO stage in) |
+| `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-skewed-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; the final stage reads the routed database unless `USR_ECO=1` puts the ECO stage in) |
 | `make scan-sim REV=base` | shifts every scan chain of the routed netlist (`SCAN_SIM_STAGE=cts` for the database after the clock tree) |
 | `make xcheck REV=base` | four-state check of the control outputs after reset |
 | `make views REV=base` | hand-off views of one revision, then their read-back against the block at each corner |
 | `make flow-views-readback-test` | the read-back on altered copies of the base revision's slow views (outside CI) |
 | `make signoff` | both revisions to GDS and views, the outline check on the routed databases, each revision's own checks (targets, port register skew, scan shift, four-state) and `signoff run` on each; every step runs, and the target exits non-zero if any step fails or any revision's verdict is not SIGNOFF PASS |
 
-`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `76e39e8` with an empty HOME it passed in 66 minutes (3,941 s) beside the flow runs of run `pass9`; from commit `d8c87f3` beside a detailed route it took 33 minutes (1,984 s).
+`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `76e39e8` with an empty HOME it passed in 66 minutes (3,941 s) beside the flow runs of run `pass9`; from commit `d8c87f3` beside a detailed route it took 33 minutes (1,984 s). Since commit `9f0f0f5` CI runs three lanes side by side (bench, mutants, coverage and the four-state check; the base's placement and checks; the final revision's synthesis) and then the outline check on both floorplans; from a clean clone of commit `bd2cda4` it passed in 62 minutes (3,707 s) beside two 4-thread flow runs.
