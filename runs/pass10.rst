@@ -109,6 +109,10 @@ Final revision
    [INFO RSZ-0040] Inserted 34 buffers.
    USR skew: setup repaired   setup WNS -20.5 ps, TNS -0.3 ns, hold WNS -30.8 ps
    [INFO RSZ-0046] Found 1570 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   [INFO RSZ-0046] Found 268 endpoints with hold violations.
+   USR skew: timing repaired  setup WNS -42.6 ps, TNS -0.5 ns, hold WNS -14.8 ps
 
 The rounds left -41.9 ps at the enable of ``u_walker.u_table_gate``, a clock
 gate high in the tree (clocked at 305 ps against 617 ps at the launch
@@ -116,6 +120,17 @@ register of ``u_walker.head_fields[0]``), and the setup repair then buffered
 that path. The 48 flip-flops without room are again mostly in the walker's
 pointer loop and its table copies, with the packer's head and three clock
 gates.
+
+The final revision's hold repair placed 3 delay cells for 1,570 endpoints,
+because nearly every fix would have taken a setup path below zero, and left
+hold at -14.8 ps on link port registers (``dl_eocw`` to
+``u_link_rx.link_eocw``). After the cells were legalized and routed again, the
+worst setup path is the link's grant bank into the FCS context group's read
+skip (``u_link_rx.g_bank[2].head[2]`` to ``u_ctx.u_group_f.read_skip``,
+-42.6 ps), whose capture register is clocked 91 ps before its launch register
+and has only 3.8 ps of room on the paths it launches, and whose wire from
+``place29264`` takes 98 ps. The final revision therefore stays at global
+route, with setup not within 25 ps.
 
 Attempts that failed
 --------------------

@@ -36,8 +36,9 @@ it) with 2,726 delay cells instead of 19,352, and ends its global route at
 global routes is not yet within 25 ps. Run `pass10` adds a useful-skew stage
 after global route, which delays the clocks of failing flip-flops that have
 room on the paths they launch: the base then reads -15.7 ps (TNS -0.1 ns) on
-the global routes and the final revision -20.5 ps after its setup repair,
-both within 25 ps, and the base is being routed in detail. The
+the global routes, within 25 ps, and is routed in detail. The final revision
+reads -20.5 ps after its setup repair, but -42.6 ps at the end of the stage,
+once its hold cells are legalized and routed. The
 specification now has a Clock tree section, whose insertion delay and gate
 skew targets the tree does not meet yet. Every miss stands in
 `signoff/pending` with its figure.
@@ -89,7 +90,7 @@ global-routed databases through the useful-skew stage of commit `1ce21f5`
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 19 of 20, final 30 of 30 and 18 of 20; the survivors are discussed in the Verification section of `doc/plan.rst` | `make ci` |
 | Coverage | 90% of lines and branches | base 98.0% and 98.0%, final 99.0% and 99.2% | `make ci` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns), routed final revision -366.2 ps (sign-off, 6,856 endpoints, -467.6 ns); on the RTL of `a41de9c`, placed -396.3 ps and routed -204.8 ps (base, flow's timer on extracted parasitics, -360.8 ns); with failing paths in SLVT, placed -22.5 ps (base, -54.9 ps TNS) and -10.1 ps (final), and -148.1 ps (-19.3 ns) at global route (base); with hold repaired without setup loss, -38.0 ps after the clock tree stage and -46.4 ps (-5.9 ns) at the end of global route (base); with useful skew, -15.7 ps (-0.1 ns) at the end of global route (base) and -20.5 ps after the setup repair (final) | `pass6`, `pass7-base`, `pass8`, `pass9r-base`, `pass10` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns), routed final revision -366.2 ps (sign-off, 6,856 endpoints, -467.6 ns); on the RTL of `a41de9c`, placed -396.3 ps and routed -204.8 ps (base, flow's timer on extracted parasitics, -360.8 ns); with failing paths in SLVT, placed -22.5 ps (base, -54.9 ps TNS) and -10.1 ps (final), and -148.1 ps (-19.3 ns) at global route (base); with hold repaired without setup loss, -38.0 ps after the clock tree stage and -46.4 ps (-5.9 ns) at the end of global route (base); with useful skew, -15.7 ps (-0.1 ns) at the end of global route (base) and -20.5 ps after the setup repair, -42.6 ps at the end of the stage (final) | `pass6`, `pass7-base`, `pass8`, `pass9r-base`, `pass10` |
 | Hold | 8 ps uncertainty | routed base -1.0 ps at SS and -1.6 ps at FF in mission mode, -3.6 ps at FF in shift mode; routed final revision -11.9 ps at FF in mission mode, -13.9 ps in shift mode (sign-off); run `pass7-base` -10.5 ps at FF (flow's timer); -10.6 ps at FF on the global routes of run `pass10-base`, at link port registers | `pass6`, `pass7-base`, `pass10-base` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
 | Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script, which takes only registers wired straight to a port, reads at most 34.9 ps (base) and 25.4 ps (final) | `pass6` |
@@ -157,8 +158,9 @@ Open (also in `signoff/pending`):
   have room on the paths they launch. The useful-skew stage of run `pass10`
   delays 465 of their clocks with 356 buffers; after its repair the base reads
   -15.7 ps (TNS -0.1 ns) on the global routes, with codeword counter 2's
-  increment worst, and the final revision -20.5 ps after the setup repair
-  (`runs/pass10.rst`). The walker's pointer loop has no room and stays as it is.
+  increment worst, and the final revision -20.5 ps after the setup repair and
+  -42.6 ps at the end of the stage, on the link's grant bank into the FCS
+  context group's read skip (`runs/pass10.rst`). The walker's pointer loop has no room and stays as it is.
 - Clock tree: the specification's targets of 450 ps insertion delay and
   15 ps between a clock gate's registers and the ungated mean at SS are not
   met (594 ps, and -50 to +90 ps by gate, run `pass8-base`). A balance of the
