@@ -48,8 +48,11 @@ Two limits of the Liberty views must be allowed for at the top:
 
 .. note::
 
-   No routed database exists yet, so no view has been delivered. See the
-   README for the state of the block.
+   No view of the current RTL has been delivered yet, because neither
+   revision of it has been taken through the final stage. Run ``pass6`` wrote
+   views of an older RTL. The read-back has so far run only on views written
+   from a global-routed database, to show that it compares every port and
+   fails on altered views. See the README for the state of the block.
 
 Outline and pins
 ----------------

@@ -110,7 +110,7 @@ global-routed databases through the useful-skew stage of commit `1ce21f5`
 | Power | sign-off on the workload | passes (an estimate: the macros count only their Liberty and stated power) | `pass6-base` |
 | Static IR drop | 3% per rail | base 1.12% VDD and 1.31% VSS, final 1.05% and 1.34%, on the grid of commit `d7cd0f0` (estimate: the macros count only their Liberty power) | `pass6` |
 | LVS | sign-off | passes on both routed revisions (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `pass6` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for both routed revisions by `make views`, one Liberty model per corner, each from a session of its own | `pass6` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for both routed revisions by `make views`, one Liberty model per corner, each from a session of its own; since commit `690e7b1` `make views` reads the LEF and Liberty back in a top that places the block as a macro and compares every port within 5 ps (`make flow-views-readback-test` shows it failing on a raised arc, a removed pin and a missing view); not yet run on a routed database of the current RTL | `pass6` |
 
 ## What is closed and what is open
 
