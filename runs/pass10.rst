@@ -95,6 +95,21 @@ overflow.
 .. image:: pass10-base-global-skewed.png
    :width: 400
 
+Detailed route of the base
+--------------------------
+
+The base's detailed route started from the skew stage's database at 10
+threads, beside the final revision's skew repair and a CI run.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 74118.
+   [INFO DRT-0267] cpu time = 05:47:58, elapsed time = 00:37:49, memory = 24667.66 (MB), peak = 26556.53 (MB)
+
+That is the router's first iteration, in line with run pass6-fcs (82,867 after
+its first). The route was still in its later iterations when this record was
+written, so it gives no routed or extracted figure yet.
+
 Final revision
 --------------
 

@@ -36,7 +36,9 @@ it) with 2,726 delay cells instead of 19,352, and ends its global route at
 global routes is not yet within 25 ps. Run `pass10` adds a useful-skew stage
 after global route, which delays the clocks of failing flip-flops that have
 room on the paths they launch: the base then reads -15.7 ps (TNS -0.1 ns) on
-the global routes, within 25 ps, and is routed in detail. The final revision
+the global routes, within 25 ps, and its detailed route was started (74,118
+router violations after the first iteration; still running when these figures
+were written). The final revision
 reads -20.5 ps after its setup repair, but -42.6 ps at the end of the stage,
 once its hold cells are legalized and routed. The
 specification now has a Clock tree section, whose insertion delay and gate
