@@ -244,4 +244,4 @@ needs Debian's `rumur`.
 | `make flow-views-readback-test` | the read-back on altered copies of the base revision's slow views (outside CI) |
 | `make signoff` | both revisions to GDS and views, the outline check on the routed databases, each revision's own checks (targets, port register skew, scan shift, four-state) and `signoff run` on each; every step runs, and the target exits non-zero if any step fails or any revision's verdict is not SIGNOFF PASS |
 
-`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `76e39e8` with an empty HOME it passed in 66 minutes (3,941 s) beside the flow runs of run `pass9`; from commit `d8c87f3` beside a detailed route it took 33 minutes (1,984 s). Since commit `9f0f0f5` CI runs three lanes side by side (bench, mutants, coverage and the four-state check; the base's placement and checks; the final revision's synthesis) and then the outline check on both floorplans; from a clean clone of commit `bd2cda4` it passed in 62 minutes (3,707 s) beside two 4-thread flow runs.
+`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `76e39e8` with an empty HOME it passed in 66 minutes (3,941 s) beside the flow runs of run `pass9`; from commit `d8c87f3` beside a detailed route it took 33 minutes (1,984 s). Since commit `9f0f0f5` CI runs three lanes side by side (bench, mutants, coverage and the four-state check; the base's placement and checks; the final revision's synthesis) and then the outline check on both floorplans; from a clean clone of commit `bd2cda4` it passed in 62 minutes (3,707 s) beside two 4-thread flow runs, and from commit `f087708` in 70 minutes (4,174 s) beside a 10-thread detailed route and a 6-thread flow run; later commits change only documents, run records and pending rows.
