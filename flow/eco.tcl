@@ -23,10 +23,18 @@ proc report_slack {label} {
 # with EST-0104 (inconsistent parasitics state).
 remove_fillers
 
+# Global routes for the repair
+# The routed database keeps its guides, but the global router's own state is not saved with it:
+# opened on the routed base without it, incremental routing stopped the setup repair with
+# GRT-0703 (no segment at a pin). A full global route rebuilds that state. The detailed wires
+# are not touched by it. The layer adjustment is the routing stage's.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+
 # Time the extracted routes
-# Placement estimates are made first, so that every net the repair changes gets a wire estimate.
-# The extracted parasitics then replace them on all routed nets.
-estimate_parasitics -placement
+# The extracted parasitics replace the global-route estimates on every routed net. A net that
+# the repair changes is estimated again from its incremental global route.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_routed.spef
@@ -61,8 +69,9 @@ foreach net [$block getNets] {
 }
 
 # Repair on the routed design
-# Incremental global routing is not used, because on the routed base it stopped the setup repair
-# with GRT-0703 (no segment at a pin). The changed nets are routed globally again below.
+# Incremental global routing is open from here to the legalization, so that every net the repair
+# changes gets a global route and is routed in detail again below.
+global_route -start_incremental
 # Repair slew and load with the scan controls freed
 # Held at 0 by case analysis, scan_en and scan_mode carry no slew in the timer, so the repair
 # left their trees alone, while the sign-off of run pass4-base found 1.7 ns at the scan_mode
@@ -137,18 +146,24 @@ puts "USR eco: $unrouted nets unrouted for the repair"
 write_db $build/eco_repaired.odb
 
 # Route the changed nets
-# Global routing gives every net new guides, at the adjustment of the routing stage, and the
-# detailed router keeps the wires of the nets that are still routed.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $reports/eco_congestion.rpt -congestion_iterations 30
+# The incremental global route gives new guides to the changed nets alone, and the detailed
+# router keeps the wires of every net that is still routed.
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 30
 
 # Repair antennas on the new routes
-set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-puts "USR eco: $antennas antenna violations after the repair"
-if {$antennas} {
+# Rerouted long nets can break the antenna rule again, so the check and repair are repeated up to
+# three times.
+for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+    puts "USR eco: $antennas antenna violations after routing round $round"
+    if {!$antennas} break
     repair_antennas -jumper_only -iterations 3
     detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 30
+}
+if {$antennas} {
+    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+    puts "USR eco: $antennas antenna violations left"
 }
 
 # Count the router's markers
