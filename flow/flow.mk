@@ -168,7 +168,7 @@ flow-skew-%: $(FLOW_BUILD)/%/cts.odb
 
 # Clock arrival at the port registers of the routed design, with its extracted parasitics
 flow-skew-final-%: $(FLOW_BUILD)/%/final.odb
-	USR_SKEW_STAGE=final $(call flow_stage,$*,port_skew)
+	export USR_SKEW_STAGE=final; $(call flow_stage,$*,port_skew)
 
 # Target checks
 # Global route for congestion
