@@ -42,6 +42,19 @@ global_route -end_incremental -congestion_report_file $reports/skew_congestion_t
 check_placement -verbose
 estimate_parasitics -global_routing
 report_slack "timing repaired"
+
+# Repair setup again on the legalized cells
+# Legalizing the first repair's cells moved cells by up to 10.5 um, and on the final revision of
+# run pass10 setup went from -20.5 ps after the repair to -42.6 ps. A second repair with
+# incremental routing open sees the legalized and routed cells, and legalizing its own changes
+# moved no cell by more than 0.6 um (runs/pass11/rerepair.tcl).
+global_route -start_incremental
+repair_timing -setup -repair_tns 5 -max_iterations 100 -skip_last_gasp -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/skew_congestion_setup.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slack "setup repaired again"
 report_checks -corner slow -path_delay max -group_path_count 3 > $reports/skew_repaired_setup_slow.rpt
 report_checks -corner fast -path_delay min -group_path_count 3 > $reports/skew_repaired_hold_fast.rpt
 
