@@ -142,9 +142,43 @@ module usr_regs #(
     reg [5:0]  cw_chan_3;
     reg [31:0] cw_sum_3;
 
-    wire [31:0] cw_sum_2      = cw_value_2 + 32'd1;
+    wire [31:0] cw_sum_2;
     wire        cw_match_2    = cw_valid_2 && (cw_fail_1 == cw_fail_2) && (cw_chan_1 == cw_chan_2);
     wire        cw_match_3    = cw_valid_3 && (cw_fail_1 == cw_fail_3) && (cw_chan_1 == cw_chan_3);
+
+    // Increment by groups of four bits
+    // The group and block flags are kept, because synthesis otherwise
+    // builds the carry of the +1 as a chain through all 32 bits on this
+    // one-cycle loop.
+    (* keep *) wire [7:0] cw_group_ones;
+    (* keep *) wire       cw_block_ones;
+    wire [7:0]            cw_group_carry;
+
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_cw_group
+            assign cw_group_ones[i] = &cw_value_2[4*i +: 4];
+        end
+    endgenerate
+
+    assign cw_block_ones     = &cw_group_ones[3:0];
+    assign cw_group_carry[0] = 1'b1;
+    assign cw_group_carry[1] = cw_group_ones[0];
+    assign cw_group_carry[2] = &cw_group_ones[1:0];
+    assign cw_group_carry[3] = &cw_group_ones[2:0];
+    assign cw_group_carry[4] = cw_block_ones;
+    assign cw_group_carry[5] = cw_block_ones & cw_group_ones[4];
+    assign cw_group_carry[6] = cw_block_ones & (&cw_group_ones[5:4]);
+    assign cw_group_carry[7] = cw_block_ones & (&cw_group_ones[6:4]);
+
+    generate
+        for (i = 0; i < 32; i = i + 1) begin : g_cw_bit
+            if (i % 4 == 0) begin : g_first
+                assign cw_sum_2[i] = cw_value_2[i] ^ cw_group_carry[i/4];
+            end else begin : g_rest
+                assign cw_sum_2[i] = cw_value_2[i] ^ (cw_group_carry[i/4] & (&cw_value_2[i-1:4*(i/4)]));
+            end
+        end
+    endgenerate
 
     // Take the newest copy of the counter in stage 1
     // A counter in stage 2 or 3 is not yet written to the array, so its
