@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show. A second review of
-the plan followed with six more cases. The table gives each fault, its
+the plan followed with six more cases, and a third round covers two changes of
+logic structure made after global routing. The table gives each fault, its
 severity, the fix, and the test or run that covers it. Run names are those of
 the top-level testbench (``+test=NAME``).
 
@@ -149,3 +150,40 @@ Second review
      - Error responses until initialization ends; the set-up travels the
        context pipeline as a grant without data.
      - ``backpressure`` and ``ring`` runs.
+
+Logic structure after global routing
+------------------------------------
+
+Two register paths limited setup at SS on the global routes of run
+``pass10``. In both, synthesis had built a wide function as a chain. Depths
+are counted in cells after the launching register, buffers included, on the
+synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Codeword ends of one channel in consecutive cycles. The increment of
+       ``cw_value_2`` carries through a chain of 14 OR gates, 17 cells in
+       the loop, and misses setup by 15.7 ps in run ``pass10-base``.
+     - serious
+     - Carry in groups of four bits from kept group and block flags. The
+       loop passes 10 cells.
+     - Every run, which reads every counter at its end; ``ring`` run
+       (counter reads during traffic).
+   * - 2
+     - A grant start in the final revision. The head's flow passes a select
+       built as a chain through the four heads and 45 flow hits joined as a
+       chain, 24 levels to the FCS group's ``read_skip``, and misses setup by
+       42.6 ps in run ``pass10-fcs``.
+     - serious
+     - One-hot copy of the bank pointer, flow selected in two kept halves,
+       hits joined in kept groups of four. The path passes 14 cells instead
+       of 19.
+     - ``back_to_back`` and ``bank_stress`` runs, both revisions.

@@ -134,6 +134,14 @@ compares and the rest), each time by its own copy of the pending set-up
 request. The reader reads the head's valid flag and flow with its own copy of
 the bank pointer. No grant or flow net is shared between the groups.
 
+The copy of the bank pointer is one-hot, and the flow is selected in two kept
+halves of two heads each. Each group joins its flow hits in kept groups of
+four entries before the skip register. Without the kept nets, synthesis built
+the select as a chain through the four heads and joined the 45 hits of the FCS
+group as a chain, 24 levels from a head register to the skip register on the
+global routes of run ``pass10-fcs``. With them the path of the synthesized
+netlist passes 14 cells, buffers included, instead of 19.
+
 Context groups
 ~~~~~~~~~~~~~~
 

@@ -195,8 +195,32 @@ module usr_ctx_group #(
 
     // Decide the skip
     // An entry that drains in the grant's own cycle is written to its bank before the read, so
-    // it does not count as queued.
-    wire grant_skip = (|grant_in_flight) | (|(grant_queued & ~drain_select));
+    // it does not count as queued. The hits and their groups of four are kept, because synthesis
+    // otherwise joins the compares of all entries as a chain.
+    localparam integer HITS      = FLIGHT + QUEUE;
+    localparam integer HIT_PARTS = (HITS + 3) / 4;
+
+    (* keep *)
+    wire [HITS-1:0]      skip_hit = {grant_queued & ~drain_select, grant_in_flight};
+    wire [HIT_PARTS-1:0] skip_part;
+
+    generate
+        for (k = 0; k < HIT_PARTS; k = k + 1) begin : skip_join
+            (* keep *)
+            reg value;
+
+            always @* begin : join_four
+                integer j;
+                value = 1'b0;
+                for (j = 4*k; j < 4*k + 4 && j < HITS; j = j + 1)
+                    value = value | skip_hit[j];
+            end
+
+            assign skip_part[k] = value;
+        end
+    endgenerate
+
+    wire grant_skip = |skip_part;
 
     // Pick the lowest free entry
     reg [QUEUE-1:0] queue_free;

@@ -237,26 +237,35 @@ module usr_link_rx (
     // Copy the bank pointer for the valid flag and the flow of the head
     // The reader forms the grant from the valid flag and the context store
     // compares the flow in every slice column, so these two take their select
-    // from a register of their own. The keep attribute stops synthesis from
-    // merging the two pointers.
-    reg [1:0] grant_bank;
+    // from a register of their own. The copy is one-hot, and the keep
+    // attribute stops synthesis from merging it with the read pointer.
+    reg [BANKS-1:0] grant_bank;
 
     (* keep *)
     always @(posedge clk) begin
         if (rst)
-            grant_bank <= 2'd0;
+            grant_bank <= {{(BANKS-1){1'b0}}, 1'b1};
         else if (stg_free)
-            grant_bank <= grant_bank + 2'd1;
+            grant_bank <= {grant_bank[BANKS-2:0], grant_bank[BANKS-1]};
     end
 
+    // Select the grant's flow in two kept halves
+    // Synthesis otherwise builds the select as a chain through the four
+    // heads, ahead of the flow compares of every context group.
+    (* keep *) wire [9:0] flow_low;
+    (* keep *) wire [9:0] flow_high;
+
+    assign flow_low  = (head_flat[0 +: 10] & {10{grant_bank[0]}}) | (head_flat[INFO_WIDTH+1 +: 10] & {10{grant_bank[1]}});
+    assign flow_high = (head_flat[2*(INFO_WIDTH+1) +: 10] & {10{grant_bank[2]}}) | (head_flat[3*(INFO_WIDTH+1) +: 10] & {10{grant_bank[3]}});
+
     assign head_out    = head_flat[read_bank*(INFO_WIDTH+1) + 10 +: INFO_WIDTH-9];
-    assign ent_vld     = head_vld[grant_bank];
+    assign ent_vld     = |(head_vld & grant_bank);
     assign ent_cw_pass = head_out[31];
     assign ent_eocw    = head_out[30];
     assign ent_eog     = head_out[29];
     assign ent_bytes   = {(head_out[28:24] == 5'd0), head_out[28:24]};
     assign ent_sid     = head_out[23:10];
-    assign ent_flow    = head_flat[grant_bank*(INFO_WIDTH+1) +: 10];
+    assign ent_flow    = flow_low | flow_high;
 
     // Count codewords
     always @(posedge clk) begin
