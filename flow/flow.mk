@@ -21,7 +21,9 @@ USR_CTX_SLICES ?= *u_group_w* *u_group_p* {*u_group_f* *reserved_bank*}
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-flow_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one rule, so a parallel make runs
+# the whole of Yosys once for each of them. Its make therefore runs serially.
+flow_orfs = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1)/orfs FLOW_VARIANT=$(1) REV=$(1) NUM_CORES=$(FLOW_THREADS) \
 	USR_ROOT=$(FLOW_ROOT) USR_RTL_FILES="$(USR_RTL_FILES)" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
