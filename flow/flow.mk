@@ -6,9 +6,11 @@ FLOW_HOME     ?= /opt/orfs/flow
 FLOW_THREADS  ?= 4
 USR_RTL_FILES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v))
 
-# Timing mode of global placement
-# It costs about 50 minutes of single-threaded buffering on this block, so CI places without it.
+# Modes of global placement
+# The timing mode costs about 50 minutes of single-threaded buffering on this block, and the
+# routability mode 6.5 of the 9.4 minutes of global placement, so CI places without both.
 USR_GPL_TIMING ?= 1
+USR_GPL_ROUTABILITY ?= 1
 
 # Outline
 # The final revision's placed cells (28,649 um2) fill 52% of the free area at a core width of
@@ -29,7 +31,7 @@ flow_orfs = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.m
 
 flow_env = USR_ROOT=$(FLOW_ROOT) USR_REV=$(1) USR_BUILD=$(FLOW_BUILD)/$(1) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 USR_VT="L R SL" \
-	USR_CORE_WIDTH=$(USR_CORE_WIDTH) USR_CTX_SLICES='$(USR_CTX_SLICES)' USR_GPL_TIMING=$(USR_GPL_TIMING) \
+	USR_CORE_WIDTH=$(USR_CORE_WIDTH) USR_CTX_SLICES='$(USR_CTX_SLICES)' USR_GPL_TIMING=$(USR_GPL_TIMING) USR_GPL_ROUTABILITY=$(USR_GPL_ROUTABILITY) \
 	USR_FINAL_INPUT=$(FLOW_FINAL_INPUT)
 
 flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_env,$(1)) bash -o pipefail -c \

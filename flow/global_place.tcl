@@ -60,9 +60,13 @@ if {[llength [staging_channels]] != 2} {
 # counters met there, and detailed routing left 20,944 of its 20,974 located markers in that band
 # while the rest of the core stood at 42.5%. The target is lowered to 0.55, routability mode
 # inflates the cells where the estimated routing demand exceeds supply, and timing mode weights
-# the nets of the worst paths, which the lower target would otherwise stretch.
+# the nets of the worst paths, which the lower target would otherwise stretch. CI turns both
+# modes off, because it checks constraints and targets rather than routes and paths.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set placement_modes -routability_driven
+set placement_modes {}
+if {![info exists ::env(USR_GPL_ROUTABILITY)] || $::env(USR_GPL_ROUTABILITY)} {
+    lappend placement_modes -routability_driven
+}
 if {![info exists ::env(USR_GPL_TIMING)] || $::env(USR_GPL_TIMING)} {
     lappend placement_modes -timing_driven
 }
