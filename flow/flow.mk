@@ -39,10 +39,10 @@ flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_env,$(1)) bash -o p
 
 FLOW_CONSTRAINTS = $(FLOW_ROOT)/constraints/usr_func.sdc $(FLOW_ROOT)/flow/setup.tcl
 
-.PHONY: flow-synth-% flow-floorplan-% flow-scan-% flow-pdn-% flow-global-% flow-place-% flow-route-% flow-check-% flow-ci flow-outline flow-outline-test \
+.PHONY: flow-synth-% flow-floorplan-% flow-scan-% flow-pdn-% flow-global-% flow-place-% flow-route-% flow-check-% flow-ci flow-ci-targets flow-outline flow-outline-test \
 	flow-cts-% flow-skewed-% flow-routed-% flow-eco-% flow-final-% flow-gds-% flow-views-% flow-views-readback-% flow-views-readback-test flow-skew-% flow-skew-final-%
 .NOTINTERMEDIATE: $(FLOW_BUILD)/%/synth.v $(FLOW_BUILD)/%/floorplan.odb $(FLOW_BUILD)/%/scan.odb \
-	$(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/global.odb $(FLOW_BUILD)/%/placed.odb \
+	$(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/global.odb $(FLOW_BUILD)/%/legal.odb $(FLOW_BUILD)/%/placed.odb \
 	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/skew_buffered.odb $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds \
 	$(FLOW_BUILD)/%/views/usr.lef $(FLOW_BUILD)/%/views/usr_slow.lib $(FLOW_BUILD)/%/views/usr_fast.lib
 
@@ -185,6 +185,13 @@ flow-check-%: $(FLOW_BUILD)/%/placed.odb
 # CI: the base revision through global placement
 flow-ci: $(FLOW_BUILD)/base/global.odb
 	$(call flow_stage,base,ci_checks)
+
+# CI: the global placement legalized without repair, and its target checks
+$(FLOW_BUILD)/%/legal.odb: $(FLOW_BUILD)/%/global.odb $(FLOW_ROOT)/flow/legalize.tcl
+	$(call flow_stage,$*,legalize)
+
+flow-ci-targets: $(FLOW_BUILD)/base/legal.odb
+	export USR_CHECK_DB=$<; $(call flow_stage,base,check_targets)
 
 # Final revision against the base outline, pins and macros
 # FLOW_OUTLINE_STAGE=final compares the routed databases.
