@@ -2,11 +2,11 @@
 
 REV     ?= base
 THREADS ?= 8
-MUTANT_THREADS ?= 12
+MUTANT_THREADS ?= 6
 SIGNOFF ?= signoff
 PYTHON  ?= python3
 
-.PHONY: all cases cases-check bench bench-all mutants model ci ci-rtl ci-base ci-fcs signoff signoff-checks-% views clean
+.PHONY: all cases cases-check bench bench-all mutants model ci ci-rtl-base ci-rtl-fcs ci-early signoff signoff-checks-% views clean
 
 all: bench-all
 
@@ -54,28 +54,24 @@ xcheck:
 views: flow-views-$(REV) flow-views-readback-$(REV)
 
 # Continuous integration
-# Three lanes run side by side: bench, mutants, coverage and the four-state check of both
-# revisions; the base revision through global placement with its constraint and target checks,
-# placed without the timing mode; and the final revision's synthesis. The outline check then
-# compares the two floorplans.
+# One make runs every lane, so that each database is built once and each step starts as soon as
+# its inputs exist: bench, mutants, coverage and the four-state check of each revision; both
+# syntheses; the base revision through global placement, with its constraint checks, then
+# legalized for the target checks and the early sign-off; and the outline check on the two
+# floorplans. The two revisions' mutant runs share the cores with the two syntheses.
+CI_JOBS ?= 8
+CI_FLOW = FLOW_THREADS=8 USR_GPL_TIMING=0 USR_GPL_ROUTABILITY=0
+
 ci:
 	$(MAKE) cases-check
-	$(MAKE) -j3 ci-rtl ci-base ci-fcs
-	$(MAKE) flow-outline FLOW_THREADS=8
+	$(MAKE) -j$(CI_JOBS) ci-rtl-base ci-rtl-fcs flow-outline flow-ci flow-ci-targets ci-early $(CI_FLOW)
 
-ci-rtl:
-	$(SIGNOFF) run signoff/usr.toml -D rev=base -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-base
-	$(SIGNOFF) run signoff/usr.toml -D rev=fcs -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-fcs
-	$(MAKE) xcheck REV=base
-	$(MAKE) xcheck REV=fcs
+ci-rtl-base ci-rtl-fcs: ci-rtl-%:
+	$(SIGNOFF) run signoff/usr.toml -D rev=$* -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-$*
+	$(MAKE) xcheck REV=$*
 
-ci-base:
-	$(MAKE) flow-ci FLOW_THREADS=8 USR_GPL_TIMING=0
-	$(MAKE) flow-check-base FLOW_THREADS=8 USR_GPL_TIMING=0
-	$(SIGNOFF) run signoff/usr.toml -D rev=base -j $(THREADS) --early build/base/placed.odb
-
-ci-fcs:
-	$(MAKE) flow-synth-fcs
+ci-early: $(FLOW_BUILD)/base/legal.odb
+	$(SIGNOFF) run signoff/usr.toml -D rev=base -j $(THREADS) --early build/base/legal.odb
 
 # Full sign-off: both revisions from synthesis to GDS and views, the project's own layout
 # checks, and the sign-off command on each. Every step runs, whatever the ones before it gave;
