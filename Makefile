@@ -62,12 +62,16 @@ views: flow-views-$(REV) flow-views-readback-$(REV)
 CI_JOBS ?= 8
 CI_FLOW = FLOW_THREADS=8 USR_GPL_TIMING=0 USR_GPL_ROUTABILITY=0
 
+# The bench and mutant lanes have the most slack, so they run at a lower priority. On a shared
+# machine their 12 threads otherwise left each synthesis about half a core.
+CI_NICE ?= nice -n 5
+
 ci:
 	$(MAKE) cases-check
 	$(MAKE) -j$(CI_JOBS) ci-rtl-base ci-rtl-fcs flow-outline flow-ci flow-ci-targets ci-early $(CI_FLOW)
 
 ci-rtl-base ci-rtl-fcs: ci-rtl-%:
-	$(SIGNOFF) run signoff/usr.toml -D rev=$* -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-$*
+	$(CI_NICE) $(SIGNOFF) run signoff/usr.toml -D rev=$* -j $(MUTANT_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-$*
 	$(MAKE) xcheck REV=$*
 
 ci-early: $(FLOW_BUILD)/base/legal.odb
