@@ -60,7 +60,7 @@ views: flow-views-$(REV) flow-views-readback-$(REV)
 # legalized for the target checks and the early sign-off; and the outline check on the two
 # floorplans. The two revisions' mutant runs share the cores with the two syntheses.
 CI_JOBS ?= 8
-CI_FLOW = FLOW_THREADS=8 USR_GPL_TIMING=0 USR_GPL_ROUTABILITY=0
+CI_FLOW = FLOW_THREADS=8 USR_GPL_TIMING=0 USR_GPL_ROUTABILITY=0 USR_PDN_CHECK=0
 
 # The bench and mutant lanes have the most slack, so they run at a lower priority. On a shared
 # machine their 12 threads otherwise left each synthesis about half a core.

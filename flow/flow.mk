@@ -12,6 +12,9 @@ USR_RTL_FILES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v))
 USR_GPL_TIMING ?= 1
 USR_GPL_ROUTABILITY ?= 1
 
+# Supply check of the power grid stage
+USR_PDN_CHECK ?= 1
+
 # Outline
 # The final revision's placed cells (28,649 um2) fill 52% of the free area at a core width of
 # 233.3 um. The width is rounded up to 234 um, and both revisions use it.
@@ -31,7 +34,7 @@ flow_orfs = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.m
 
 flow_env = USR_ROOT=$(FLOW_ROOT) USR_REV=$(1) USR_BUILD=$(FLOW_BUILD)/$(1) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 USR_VT="L R SL" \
-	USR_CORE_WIDTH=$(USR_CORE_WIDTH) USR_CTX_SLICES='$(USR_CTX_SLICES)' USR_GPL_TIMING=$(USR_GPL_TIMING) USR_GPL_ROUTABILITY=$(USR_GPL_ROUTABILITY) \
+	USR_CORE_WIDTH=$(USR_CORE_WIDTH) USR_CTX_SLICES='$(USR_CTX_SLICES)' USR_GPL_TIMING=$(USR_GPL_TIMING) USR_GPL_ROUTABILITY=$(USR_GPL_ROUTABILITY) USR_PDN_CHECK=$(USR_PDN_CHECK) \
 	USR_FINAL_INPUT=$(FLOW_FINAL_INPUT)
 
 flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_env,$(1)) bash -o pipefail -c \

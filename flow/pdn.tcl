@@ -49,8 +49,12 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # Check the supplies
-foreach net {VDD VSS} {
-    check_power_grid -net $net
+# Each net takes about 80 s. CI turns the check off here, because its own checks after global
+# placement run it on the same grid and its fixed cells, beside the early sign-off.
+if {![info exists ::env(USR_PDN_CHECK)] || $::env(USR_PDN_CHECK)} {
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
 }
 
 stage_done pdn
