@@ -98,3 +98,4 @@ pass9r-base,2026-12-24,70a2c37 (RTL of a41de9c),base,global route,-46.4,-5.9,-1.
 pass9r-fcs,2026-12-24,70a2c37 (RTL of a41de9c),fcs,global route,-40.6,-5.5,-13.6,0,,,,-40.3 ps after the setup repair; the hold repair placed 10 + 3 delay cells and left 13.6 ps where a delay cell would take a setup path below zero; not routed in detail
 pass10-base,2026-12-24,1ce21f5 (RTL of a41de9c),base,useful skew,-15.7,-0.1,-10.6,0,,,,356 clock buffers delay 465 flip-flops (-53.3 ps on the pass9r database routed again; -23.4 ps after the rounds; -26.1 ps routed again); 4 buffers and 247 resized in the setup repair; 308 hold buffers; hold left at link port registers
 pass10-fcs,2026-12-24,1ce21f5 (RTL of a41de9c),fcs,useful skew,-42.6,-0.5,-14.8,0,,,,348 clock buffers delay 550 flip-flops (-52.7 ps routed again; -41.9 ps after the rounds); -20.5 ps after the setup repair; 3 hold buffers (1570 endpoints under the margin); after legalization the grant bank to group f read skip path is worst; not routed in detail
+ci-time,2026-12-24,eb8b892,base,global placement (legalized),,,,,,,42.3%,make ci from a clean clone in 1357 s beside a 10-thread detailed route; global placement without the timing and routability modes; all CI checks and target checks passed; early sign-off PARTIAL with placement exceptions constrained sdc passing

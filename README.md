@@ -233,7 +233,7 @@ needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: case check, bench, mutants and coverage of both revisions under `signoff`, the four-state check of both revisions, the base revision through detailed placement (global placement without its timing mode) with its constraint and target checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: case check, then in one parallel make the bench, mutants and coverage of both revisions under `signoff` with their four-state checks, both syntheses, the base revision through global placement (without its timing and routability modes) with its constraint checks, that placement legalized without repair for the target checks and `signoff run --early`, and the outline check on both floorplans |
 | `make bench REV=base` | the testbench of one revision under `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (outside CI) |
@@ -244,4 +244,4 @@ needs Debian's `rumur`.
 | `make flow-views-readback-test` | the read-back on altered copies of the base revision's slow views (outside CI) |
 | `make signoff` | both revisions to GDS and views, the outline check on the routed databases, each revision's own checks (targets, port register skew, scan shift, four-state) and `signoff run` on each; every step runs, and the target exits non-zero if any step fails or any revision's verdict is not SIGNOFF PASS |
 
-`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `76e39e8` with an empty HOME it passed in 66 minutes (3,941 s) beside the flow runs of run `pass9`; from commit `d8c87f3` beside a detailed route it took 33 minutes (1,984 s). Since commit `9f0f0f5` CI runs three lanes side by side (bench, mutants, coverage and the four-state check; the base's placement and checks; the final revision's synthesis) and then the outline check on both floorplans; from a clean clone of commit `bd2cda4` it passed in 62 minutes (3,707 s) beside two 4-thread flow runs, and from commit `f087708` in 70 minutes (4,174 s) beside a 10-thread detailed route and a 6-thread flow run; later commits change only documents, run records and pending rows.
+`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `f087708` with an empty HOME it passed in 70 minutes (4,174 s) beside a 10-thread detailed route and a 6-thread flow run. Run record `ci-time` gives the steps that took this time and the changes that followed. From a clean clone of commit `eb8b892` it passed in 23 minutes (1,357 s) beside a 10-thread detailed route and a 4-thread flow run.
