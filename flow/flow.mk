@@ -6,9 +6,14 @@ FLOW_HOME     ?= /opt/orfs/flow
 FLOW_THREADS  ?= 4
 USR_RTL_FILES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v))
 
-# Timing mode of global placement
-# It costs about 50 minutes of single-threaded buffering on this block, so CI places without it.
+# Modes of global placement
+# The timing mode costs about 50 minutes of single-threaded buffering on this block, and the
+# routability mode 6.5 of the 9.4 minutes of global placement, so CI places without both.
 USR_GPL_TIMING ?= 1
+USR_GPL_ROUTABILITY ?= 1
+
+# Supply check of the power grid stage
+USR_PDN_CHECK ?= 1
 
 # Outline
 # The final revision's placed cells (28,649 um2) fill 52% of the free area at a core width of
@@ -21,13 +26,15 @@ USR_CTX_SLICES ?= *u_group_w* *u_group_p* {*u_group_f* *reserved_bank*}
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-flow_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one rule, so a parallel make runs
+# the whole of Yosys once for each of them. Its make therefore runs serially.
+flow_orfs = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1)/orfs FLOW_VARIANT=$(1) REV=$(1) NUM_CORES=$(FLOW_THREADS) \
 	USR_ROOT=$(FLOW_ROOT) USR_RTL_FILES="$(USR_RTL_FILES)" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 flow_env = USR_ROOT=$(FLOW_ROOT) USR_REV=$(1) USR_BUILD=$(FLOW_BUILD)/$(1) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 USR_VT="L R SL" \
-	USR_CORE_WIDTH=$(USR_CORE_WIDTH) USR_CTX_SLICES='$(USR_CTX_SLICES)' USR_GPL_TIMING=$(USR_GPL_TIMING) \
+	USR_CORE_WIDTH=$(USR_CORE_WIDTH) USR_CTX_SLICES='$(USR_CTX_SLICES)' USR_GPL_TIMING=$(USR_GPL_TIMING) USR_GPL_ROUTABILITY=$(USR_GPL_ROUTABILITY) USR_PDN_CHECK=$(USR_PDN_CHECK) \
 	USR_FINAL_INPUT=$(FLOW_FINAL_INPUT)
 
 flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_env,$(1)) bash -o pipefail -c \
@@ -35,10 +42,10 @@ flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_env,$(1)) bash -o p
 
 FLOW_CONSTRAINTS = $(FLOW_ROOT)/constraints/usr_func.sdc $(FLOW_ROOT)/flow/setup.tcl
 
-.PHONY: flow-synth-% flow-floorplan-% flow-scan-% flow-pdn-% flow-global-% flow-place-% flow-route-% flow-check-% flow-ci flow-outline flow-outline-test \
+.PHONY: flow-synth-% flow-floorplan-% flow-scan-% flow-pdn-% flow-global-% flow-place-% flow-route-% flow-check-% flow-ci flow-ci-targets flow-outline flow-outline-test \
 	flow-cts-% flow-skewed-% flow-routed-% flow-eco-% flow-final-% flow-gds-% flow-views-% flow-views-readback-% flow-views-readback-test flow-skew-% flow-skew-final-%
 .NOTINTERMEDIATE: $(FLOW_BUILD)/%/synth.v $(FLOW_BUILD)/%/floorplan.odb $(FLOW_BUILD)/%/scan.odb \
-	$(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/global.odb $(FLOW_BUILD)/%/placed.odb \
+	$(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/global.odb $(FLOW_BUILD)/%/legal.odb $(FLOW_BUILD)/%/placed.odb \
 	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/skew_buffered.odb $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds \
 	$(FLOW_BUILD)/%/views/usr.lef $(FLOW_BUILD)/%/views/usr_slow.lib $(FLOW_BUILD)/%/views/usr_fast.lib
 
@@ -181,6 +188,13 @@ flow-check-%: $(FLOW_BUILD)/%/placed.odb
 # CI: the base revision through global placement
 flow-ci: $(FLOW_BUILD)/base/global.odb
 	$(call flow_stage,base,ci_checks)
+
+# CI: the global placement legalized without repair, and its target checks
+$(FLOW_BUILD)/%/legal.odb: $(FLOW_BUILD)/%/global.odb $(FLOW_ROOT)/flow/legalize.tcl
+	$(call flow_stage,$*,legalize)
+
+flow-ci-targets: $(FLOW_BUILD)/base/legal.odb
+	export USR_CHECK_DB=$<; $(call flow_stage,base,check_targets)
 
 # Final revision against the base outline, pins and macros
 # FLOW_OUTLINE_STAGE=final compares the routed databases.

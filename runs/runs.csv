@@ -100,3 +100,4 @@ pass10-base,2026-12-24,1ce21f5 (RTL of a41de9c),base,useful skew,-15.7,-0.1,-10.
 pass10-fcs,2026-12-24,1ce21f5 (RTL of a41de9c),fcs,useful skew,-42.6,-0.5,-14.8,0,,,,348 clock buffers delay 550 flip-flops (-52.7 ps routed again; -41.9 ps after the rounds); -20.5 ps after the setup repair; 3 hold buffers (1570 endpoints under the margin); after legalization the grant bank to group f read skip path is worst; not routed in detail
 synth-depth,2026-12-24,3082cfc,base,synthesis,,,,,,,,142238 cells (141606 at 518b751); counter loop 10 cells and 600 ps at SS with ideal clocks (17 and 834 ps); head to walker group read skip 12 cells (18)
 synth-depth,2026-12-24,3082cfc,fcs,synthesis,,,,,,,,172011 cells (172519 at 518b751); counter loop 10 cells (17); head to FCS group read skip 14 cells and 612 ps (19 and 795 ps); worst slack into that register +144.1 ps (-1.1 ps)
+ci-time,2026-12-24,eb8b892,base,global placement (legalized),,,,,,,42.3%,make ci from a clean clone in 1357 s beside a 10-thread detailed route; global placement without the timing and routability modes; all CI checks and target checks passed; early sign-off PARTIAL with placement exceptions constrained sdc passing
