@@ -30,11 +30,13 @@ remove_fillers
 # are not touched by it. The layer adjustment is the routing stage's.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 30
-estimate_parasitics -global_routing
 
 # Time the extracted routes
-# The extracted parasitics replace the global-route estimates on every routed net. A net that
-# the repair changes is estimated again from its incremental global route.
+# The extracted parasitics replace the placement estimates on every routed net, and a net that
+# the repair changes is estimated again from its placement. Global-route estimates are not used,
+# because with them repair_design stopped at once with RSZ-0074 (a global route that reached 1
+# of a net's 2 pins) on the routed base.
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_routed.spef
