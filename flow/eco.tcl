@@ -144,49 +144,9 @@ foreach net [$block getNets] {
 }
 puts "USR eco: $unrouted nets unrouted for the repair"
 
-# Save the repaired placement ahead of routing
-write_db $build/eco_repaired.odb
-
-# Route the changed nets
-# The incremental global route gives new guides to the changed nets alone, and the detailed
-# router keeps the wires of every net that is still routed.
+# Route the changed nets globally
+# The incremental global route gives new guides to the changed nets alone. The detailed route
+# runs in a session of its own (flow/eco_route.tcl), because in this one, with the extracted
+# parasitics and the timer loaded, it grew to 34 GB and was stopped by the kernel.
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 30
-
-# Repair antennas on the new routes
-# Rerouted long nets can break the antenna rule again, so the check and repair are repeated up to
-# three times.
-for {set round 1} {$round <= 3} {incr round} {
-    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-    puts "USR eco: $antennas antenna violations after routing round $round"
-    if {!$antennas} break
-    repair_antennas -jumper_only -iterations 3
-    detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 30
-}
-if {$antennas} {
-    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-    puts "USR eco: $antennas antenna violations left"
-}
-
-# Count the router's markers
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set file [open $reports/eco_drc.rpt]
-    foreach line [split [read $file] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $file
-}
-puts "USR eco: $markers router markers left"
-
-# Fill every row
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-stage_done eco
-write_def $build/eco.def
-puts "USR eco: wrote $build/eco.def"
+stage_done eco_repaired

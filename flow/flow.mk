@@ -39,7 +39,7 @@ FLOW_CONSTRAINTS = $(FLOW_ROOT)/constraints/usr_func.sdc $(FLOW_ROOT)/flow/setup
 	flow-cts-% flow-skewed-% flow-routed-% flow-eco-% flow-final-% flow-gds-% flow-views-% flow-views-readback-% flow-views-readback-test flow-skew-% flow-skew-final-%
 .NOTINTERMEDIATE: $(FLOW_BUILD)/%/synth.v $(FLOW_BUILD)/%/floorplan.odb $(FLOW_BUILD)/%/scan.odb \
 	$(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/global.odb $(FLOW_BUILD)/%/placed.odb \
-	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/skew_buffered.odb $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds \
+	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/skew_buffered.odb $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco_repaired.odb $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds \
 	$(FLOW_BUILD)/%/views/usr.lef $(FLOW_BUILD)/%/views/usr_slow.lib $(FLOW_BUILD)/%/views/usr_fast.lib
 
 # Synthesis
@@ -85,8 +85,11 @@ $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_ROOT)/flow/d
 	$(call flow_stage,$*,detail_route)
 
 # Timing repair on the routed database
-$(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_ROOT)/flow/eco.tcl
+$(FLOW_BUILD)/%/eco_repaired.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_ROOT)/flow/eco.tcl
 	$(call flow_stage,$*,eco)
+
+$(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/eco_repaired.odb $(FLOW_ROOT)/flow/eco_route.tcl
+	$(call flow_stage,$*,eco_route)
 
 # USR_ECO=0 leaves the ECO stage out, and the final stage then reads the routed database.
 # It is the default, because the ECO stage has not yet run to its end on a routed database, and
