@@ -139,6 +139,35 @@ leaves no room for a delay cell. Setup is not within 25 ps, so the final
 revision of this RTL was not routed in detail. The base's skew stage has not
 been rerun with the second repair.
 
+Placement of the restructured RTL
+---------------------------------
+
+Run pass11-rtl places the base of commit ``3082cfc`` (the codeword counter's
++1 in groups of four bits, and the grant's flow and the context groups' read
+skip in kept groups; ``runs/synth-depth.rst``) on the placement stage of run
+pass8, at 3 threads.
+
+.. code-block:: text
+
+   USR place: setup WNS 1.2 ps, TNS 0.0 ps, hold WNS -11.7 ps
+   USR place: 160327 cells, 24484 um2 of cells, 21090 um2 of macros, core 76631 um2, utilization 44.1%
+   USR place: LVT 62256, RVT 67252, SLVT 30819 (19.2%)
+
+======================  ==============  ==============
+Base, placed            Run pass8-base  Run pass11-rtl
+======================  ==============  ==============
+RTL                     ``a41de9c``     ``3082cfc``
+Setup                   -22.5 ps        +1.2 ps
+TNS                     -54.9 ps        0
+Hold                    -12.0 ps        -11.7 ps
+Cells                   160,276         160,327
+SLVT                    19.0%           19.2%
+======================  ==============  ==============
+
+The final revision of the same RTL was started beside it and stopped in its
+global placement, to leave memory for the ECO stage. Neither revision of this
+RTL has been taken through the clock tree.
+
 Not run
 -------
 

@@ -101,3 +101,6 @@ pass10-fcs,2026-12-24,1ce21f5 (RTL of a41de9c),fcs,useful skew,-42.6,-0.5,-14.8,
 synth-depth,2026-12-24,3082cfc,base,synthesis,,,,,,,,142238 cells (141606 at 518b751); counter loop 10 cells and 600 ps at SS with ideal clocks (17 and 834 ps); head to walker group read skip 12 cells (18)
 synth-depth,2026-12-24,3082cfc,fcs,synthesis,,,,,,,,172011 cells (172519 at 518b751); counter loop 10 cells (17); head to FCS group read skip 14 cells and 612 ps (19 and 795 ps); worst slack into that register +144.1 ps (-1.1 ps)
 ci-time,2026-12-24,eb8b892,base,global placement (legalized),,,,,,,42.3%,make ci from a clean clone in 1357 s beside a 10-thread detailed route; global placement without the timing and routability modes; all CI checks and target checks passed; early sign-off PARTIAL with placement exceptions constrained sdc passing
+pass11-base,2026-12-25,1ce21f5 (RTL of a41de9c),base,detailed route,-57.4,-2.5,-17.7,0,0,,,pass10-base routed in 6 iterations (2 h 16 min at 10 threads; 26.9 GB peak); sign-off slack check: 246 endpoints miss setup (codeword counter 2 increment); hold at link port registers; 21 slew pins at SS; ECO stage left out
+pass11-fcs,2026-12-25,faedbff (RTL of a41de9c),fcs,useful skew,-28.5,-0.2,-26.2,0,,,,skew stage with a second setup repair after legalization (-42.6 ps before it); hold at link port registers; not routed in detail
+pass11-rtl,2026-12-25,3082cfc,base,detailed placement,1.2,0.0,-11.7,,,24484,44.1%,RTL with the counter increment in groups of four bits and the grant flow and read skip in kept groups; 160327 cells; SLVT 19.2%

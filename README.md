@@ -8,41 +8,31 @@ them to the packet buffer on a 256-bit AXI4-Stream. It is one flat ASAP7 block
 at 1.125 GHz with 18 SRAM macros, built in two revisions from one source tree:
 `base`, and `fcs`, which adds an Ethernet FCS check on every packet PDU.
 
-![Base revision of the current RTL after detailed routing (run pass7-base)](runs/pass7-base-routed.png)
+![Base revision of the RTL of a41de9c after detailed routing (run pass11-base)](runs/pass11-base-routed.png)
 
-**The block is not signed off.** The RTL of both revisions is complete, passes
-its testbench at one beat per cycle and is frozen. Both revisions of the RTL
-of commit `2c41ef6` have been routed in detail without a violation, streamed
-to GDS, given hand-off views and judged by the full `signoff run` (runs
-`pass6-base` and `pass6-fcs`). DRC on every judged rule, LVS, routing, IR
-drop, equivalence, crossings, the rtl check, the bench on the routed netlist,
-placement, grid, power and corners pass on both. Setup misses by 255 ps (base)
-and 366 ps (final), hold by up to 14 ps, and the slew and clock checks stay
-open; the final revision's netlist is also 4% over the cell ceiling. Run
-`pass7-base` takes the current RTL, with flow fixes for the clock slew, slew,
-scan output and reset removal misses, through detailed routing without a
-violation and GDS; the sign-off's slack and electrical checks read setup
--204.8 ps, hold -12.5 ps and 2 slew pins at SS (671 in run `pass6-base`), and
-the scan output budget and shift removal now pass; its full sign-off is still
-to be run. Run `pass8` takes the same RTL through a flow that moves the cells
-of failing paths to SLVT at placement: the placed base meets the -44 ps
-placed target at -22.5 ps (final revision -10.1 ps). Run `pass9` repairs hold
-without taking any path below zero setup slack and orders the scan chains by
-clock leaf after the tree: the base holds -38.0 ps of setup through the clock
-tree stage's hold repair (run `pass8`: -36.0 ps before it and -154.7 ps after
-it) with 2,726 delay cells instead of 19,352, and ends its global route at
--46.4 ps (TNS -5.9 ns) and hold -1.6 ps with no overflow (run `pass8`:
--148.1 ps and -19.3 ns). It was not routed in detail, because setup on the
-global routes is not yet within 25 ps. Run `pass10` adds a useful-skew stage
-after global route, which delays the clocks of failing flip-flops that have
-room on the paths they launch: the base then reads -15.7 ps (TNS -0.1 ns) on
-the global routes, within 25 ps, and its detailed route was started (74,118
-router violations after the first iteration; still running when these figures
-were written). The final revision
-reads -20.5 ps after its setup repair, but -42.6 ps at the end of the stage,
-once its hold cells are legalized and routed. The
-specification now has a Clock tree section, whose insertion delay and gate
-skew targets the tree does not meet yet. Every miss stands in
+**The block is not signed off.** The RTL of both revisions is complete and
+passes its testbench at one beat per cycle. Both revisions of an earlier RTL
+were routed, streamed to GDS and judged by the full `signoff run` (run
+`pass6`), where DRC, LVS, routing, IR drop, equivalence, crossings and the
+bench on the routed netlist pass and timing, slew and the clock checks stay
+open. Since then the flow has gained SLVT placement of failing paths, hold
+repair that takes no path below zero setup slack, scan chains ordered by
+clock leaf, and a useful-skew stage after global route (runs `pass8` to
+`pass10`).
+
+On that flow the base of the RTL of `a41de9c` was routed in detail without a
+violation and judged by the full `signoff run` with `--record` (run
+`pass11-base`): SIGNOFF_VERDICT. Setup misses by 57.4 ps on 246 of 67,415
+endpoints (2.5 ns in all), nearly all on the codeword counters' increment,
+hold by 17.7 ps at FF at link port registers, and 21 pins are over the slew
+limit at SS. ECO_STATUS The final revision of that RTL reads -28.5 ps on its
+global routes (run `pass11-fcs`) and was not routed in detail.
+
+Two RTL changes made after `pass11-base` was routed take the counters'
+increment and the final revision's worst path from 17 and 19 cells of logic to
+10 and 14, and the base of that RTL places at +1.2 ps setup (run
+`pass11-rtl`, against -22.5 ps in run `pass8`). It has not yet been taken
+through the clock tree, routing or sign-off. Every miss stands in
 `signoff/pending` with its figure.
 
 ## RTL freeze
@@ -64,14 +54,26 @@ passes on the base synthesized after it and on the routed base of run
 bank ahead of the bank select, because the routed base's worst path ran
 through that select and the CRC trees (run `pass6-base`, -255.0 ps). Runs
 `pass3` and `pass4` predate all three changes, runs `pass5` and `pass6` have
-the first two, and runs `hcs-base` and `pass7-base` have all three.
+the first two, and runs `hcs-base` to `pass11` have all three.
+
+Two more changes followed, each for a path that no clock skew or sizing could
+close, and each proved equal to the RTL before it in Yosys. Commit `e2659ca`
+builds the codeword counter's +1 from groups of four bits, because synthesis
+had built its carry as a ripple of 14 OR gates, the worst path of the routed
+base of run `pass11-base` (-57.4 ps). Commit `3082cfc` selects the grant's
+flow by a one-hot copy of the bank pointer and joins each context group's
+flow hits in groups of four, because the final revision's worst path, from
+the link's heads into the FCS group's read skip, was 19 cells deep. In
+synthesis the two paths went from 17 to 10 and from 19 to 14 cells
+(`runs/synth-depth.rst`), and the base of this RTL places at +1.2 ps setup
+(run `pass11-rtl`). Neither has been routed.
 
 ## Targets and results
 
 Figures come from the runs named beside them (records and the run table in
-`runs/`). Bench, mutant and coverage figures are from commit `bbdda23`, whose
-RTL is the frozen RTL; the RTL changes since gave the same figures in CI
-(commits `b4290c4` and `d8c87f3`). Run `pass6` is the RTL of commit `2c41ef6` on the flow of
+`runs/`). Bench, mutant and coverage figures are from the RTL of commit
+`3082cfc`, run with `signoff run --only lock,design,bench,mutants,coverage`
+on each revision. Run `pass6` is the RTL of commit `2c41ef6` on the flow of
 commit `d7b702c`, built from synthesis through detailed routing, GDS, views
 and the full sign-off for both revisions (`runs/pass6.rst`). Run `hcs-base`
 is the RTL of commit `a41de9c`, placed on the same flow. Run `pass7-base` is
@@ -82,7 +84,11 @@ the clock tree and global route stages of commit `f2be176` (`pass9-base`,
 `pass9-fcs`) and of commit `70a2c37` (`pass9r-base`, `pass9r-fcs`), which
 adds the scan order (`runs/pass9.rst`). Run `pass10` takes run `pass9r`'s
 global-routed databases through the useful-skew stage of commit `1ce21f5`
-(`runs/pass10.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
+(`runs/pass10.rst`). Run `pass11` routes the base of run `pass10` in detail
+and judges it by the full sign-off (`pass11-base`), runs the ECO stage on it,
+repeats the final revision's skew stage on the flow of commit `faedbff`
+(`pass11-fcs`), and places the base of the RTL of commit `3082cfc`
+(`pass11-rtl`, `runs/pass11.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
 `runs/pass4.rst`).
 
 | Target | Requirement | Result | Run |
@@ -90,10 +96,10 @@ global-routed databases through the useful-skew stage of commit `1ce21f5`
 | Sustained rate | one beat per cycle, `link_stall_cycles` 0 | 0 in every run of both revisions, including one-beat grants of mixed flows, two-beat grants in one bank, one-beat grants whose bank changes every grant, and the 33/79-byte carry case | bench `workload`, `bank_stress`, `two_beat_56` |
 | Erasure resume | resume at the next pointer field | checked per frame | bench `erasure`, `core_reset` |
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each | `make bench` |
-| Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 19 of 20, final 30 of 30 and 18 of 20; the survivors are discussed in the Verification section of `doc/plan.rst` | `make ci` |
-| Coverage | 90% of lines and branches | base 98.0% and 98.0%, final 99.0% and 99.2% | `make ci` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base -255.0 ps (sign-off, 7,553 endpoints, -699.8 ns), routed final revision -366.2 ps (sign-off, 6,856 endpoints, -467.6 ns); on the RTL of `a41de9c`, placed -396.3 ps and routed -204.8 ps (base, flow's timer on extracted parasitics, -360.8 ns); with failing paths in SLVT, placed -22.5 ps (base, -54.9 ps TNS) and -10.1 ps (final), and -148.1 ps (-19.3 ns) at global route (base); with hold repaired without setup loss, -38.0 ps after the clock tree stage and -46.4 ps (-5.9 ns) at the end of global route (base); with useful skew, -15.7 ps (-0.1 ns) at the end of global route (base) and -20.5 ps after the setup repair, -42.6 ps at the end of the stage (final) | `pass6`, `pass7-base`, `pass8`, `pass9r-base`, `pass10` |
-| Hold | 8 ps uncertainty | routed base -1.0 ps at SS and -1.6 ps at FF in mission mode, -3.6 ps at FF in shift mode; routed final revision -11.9 ps at FF in mission mode, -13.9 ps in shift mode (sign-off); run `pass7-base` -10.5 ps at FF (flow's timer); -10.6 ps at FF on the global routes of run `pass10-base`, at link port registers | `pass6`, `pass7-base`, `pass10-base` |
+| Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 18 of 20, final 30 of 30 and 18 of 20 (RTL of `3082cfc`); the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | base 98.0% and 98.0%, final 99.0% and 99.2% (RTL of `3082cfc`) | `signoff run --only coverage` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base of the RTL of `a41de9c` with useful skew: -57.4 ps, 246 endpoints, -2.5 ns (sign-off; -15.7 ps on the global routes); ECO_CORE; final revision of that RTL -28.5 ps on the global routes; base of the RTL of `3082cfc` placed at +1.2 ps; earlier: routed base -255.0 ps and final -366.2 ps (sign-off of the RTL of `2c41ef6`) | `pass11`, `pass6` |
+| Hold | 8 ps uncertainty | routed base: -17.7 ps at FF in mission mode (80 endpoints) and -19.7 ps in shift mode, at link port registers (`dl_data[118]`), where a delay cell would take the input's setup path below zero (sign-off); final revision -26.2 ps at FF on the global routes, at link port registers | `pass11` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
 | Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script, which takes only registers wired straight to a port, reads at most 34.9 ps (base) and 25.4 ps (final) | `pass6` |
 | Utilization | 52% final, about 48% base | final 52.0%, base 44.2% (open) | `pass8` |
@@ -102,7 +108,7 @@ global-routed databases through the useful-skew stage of commit `1ce21f5`
 | SLVT | at most 25% of cells | placed base 19.0% and final 19.2%, base 17.5% after the clock tree stage | `pass8` |
 | Size | about 50,000 instances (the requirements' estimate); corrected to 160,000 synthesized cells for the final revision, buffers and ties aside, with the lock's ceiling of 320,000 (sign-off bar 1.5 times that) | the sign-off's size check counts 128,754 (base) and 156,768 (final) synthesized cells, buffers and ties aside, and passes both; placed: base 160,276, final 190,414 cells | `pass8` |
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the placed netlist of both revisions | `make scan-sim` |
-| Routing | M2 to M7, no overflow | detailed routing without a violation: base after 8 iterations (49 min at 10 threads), final after 9 (56 min); base of the current RTL after 9 (56 min) | `pass6`, `pass7-base` |
+| Routing | M2 to M7, no overflow | detailed routing without a violation: base of the RTL of `a41de9c` after 6 iterations (2 h 16 min at 10 threads, 26.9 GB peak); earlier base after 8 iterations and final after 9 | `pass11-base`, `pass6` |
 | Sign-off run, base | `signoff run` in full | pass: size, design, bench, structure, coverage, equiv, placement, rtl, gatesim, crossings, mutants, grid, drc, lvs, routing, parasitics, corners, macros, power, sdc, constrained, exceptions, goals, ir; open: slack, electrical, clocks; fail: record (no `runs/signoff.csv` row for the base) | `pass6-base` |
 | Sign-off run, final | `signoff run` in full, with `--record` | pass: design, bench, coverage, equiv, gatesim, grid, mutants, crossings, drc, placement, parasitics, corners, power, exceptions, constrained, sdc, macros, goals, and every item of rtl, lvs, ir and routing; open: slack, electrical, clocks; fail: size, and structure on the base's constant-output entry (moved by commit `62651c2`, after which `--only structure` passes) | `pass6-fcs` |
 | Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass6-base` |
