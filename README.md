@@ -25,7 +25,7 @@ violation and judged by the full `signoff run` with `--record` (run
 `pass11-base`): SIGNOFF_VERDICT. Setup misses by 57.4 ps on 246 of 67,415
 endpoints (2.5 ns in all), nearly all on the codeword counters' increment,
 hold by 17.7 ps at FF at link port registers, and 21 pins are over the slew
-limit at SS. ECO_STATUS The final revision of that RTL reads -28.5 ps on its
+limit at SS. The ECO stage, now split into a repair session and a routing session, repaired that database to -18.8 ps setup before routing, but its detailed route was stopped for memory twice and has not finished. The final revision of that RTL reads -28.5 ps on its
 global routes (run `pass11-fcs`) and was not routed in detail.
 
 Two RTL changes made after `pass11-base` was routed take the counters'
@@ -98,7 +98,7 @@ repeats the final revision's skew stage on the flow of commit `faedbff`
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 18 of 20, final 30 of 30 and 18 of 20 (RTL of `3082cfc`); the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | base 98.0% and 98.0%, final 99.0% and 99.2% (RTL of `3082cfc`) | `signoff run --only coverage` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base of the RTL of `a41de9c` with useful skew: -57.4 ps, 246 endpoints, -2.5 ns (sign-off; -15.7 ps on the global routes); ECO_CORE; final revision of that RTL -28.5 ps on the global routes; base of the RTL of `3082cfc` placed at +1.2 ps; earlier: routed base -255.0 ps and final -366.2 ps (sign-off of the RTL of `2c41ef6`) | `pass11`, `pass6` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base of the RTL of `a41de9c` with useful skew: -57.4 ps, 246 endpoints, -2.5 ns (sign-off; -15.7 ps on the global routes); -18.8 ps after the ECO stage's repair, before its detailed route (flow's timer); final revision of that RTL -28.5 ps on the global routes; base of the RTL of `3082cfc` placed at +1.2 ps; earlier: routed base -255.0 ps and final -366.2 ps (sign-off of the RTL of `2c41ef6`) | `pass11`, `pass6` |
 | Hold | 8 ps uncertainty | routed base: -17.7 ps at FF in mission mode (80 endpoints) and -19.7 ps in shift mode, at link port registers (`dl_data[118]`), where a delay cell would take the input's setup path below zero (sign-off); final revision -26.2 ps at FF on the global routes, at link port registers | `pass11` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
 | Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script, which takes only registers wired straight to a port, reads at most 34.9 ps (base) and 25.4 ps (final) | `pass6` |
