@@ -2,8 +2,8 @@ Eleventh pass
 =============
 
 Run pass11 routes the base of run pass10 (RTL of commit ``a41de9c``, skew
-stage of ``1ce21f5``) in detail, runs the ECO stage on it for the first time
-to the end, and judges the full sign-off on the routed base. It also repairs
+stage of ``1ce21f5``) in detail, runs the full sign-off and the ECO stage's
+repair on it, and places the base of a restructured RTL. It also repairs
 the final revision's skew stage once more. The base's detailed route ran at
 10 threads, the ECO stage at 8, the skew stage at 4, beside CI and the
 sign-off.
@@ -83,12 +83,57 @@ guides.
    USR eco: 505 cells new or resized
    USR eco: 1191 nets unrouted for the repair
 
-ECO_RESULT
+The repair took setup from -57.4 to -18.8 ps with 457 cells moved to a faster
+threshold voltage, 2 upsized and 3 buffers, and placed 44 hold cells. Hold is
+left at -17.5 ps on the link port registers. The detailed route of the 1,191
+changed nets then grew to 34 GB in the same session and was stopped by the
+kernel, with the full sign-off run (about 13 GB) beside it. The route now
+runs in a session of its own (``flow/eco_route.tcl``, from
+``eco_repaired.odb``, commit ``aca0e99``), but there too it reached 31 GB,
+4 GB more than the base's full detailed route, and was stopped again beside
+the sign-off run. The ECO stage has therefore still not run to its end, has no
+routed figure, and the final stage still leaves it out (``USR_ECO=0``). It
+needs the machine to itself, or nearly so.
 
 Sign-off of the routed base
 ---------------------------
 
-SIGNOFF_RESULT
+``signoff run signoff/usr.toml -D rev=base -j 6 --record`` ran on the final
+stage of the routed database, without the ECO stage. After 2 h 55 min it was
+still in its routing check, and it had given no verdict and written no row
+to ``runs/signoff.csv`` when this record was written. The checks that ended:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 71 s
+   PASS  size         2 of 2 items passed, 72 s
+   PASS  bench        16 of 16 items passed, 110 s
+   PASS  structure    7 of 7 items passed, 131 s
+   PASS  coverage     3 of 3 items passed, 373 s
+   PASS  placement    4 of 4 items passed, 397 s
+   PASS  equiv        6 of 6 items passed, 503 s
+   PASS  gatesim      24 of 24 items passed, 1233 s
+   PASS  rtl          7 of 7 items passed, 1359 s
+   PASS  mutants      2 of 2 items passed, 2015 s
+   PASS  lvs          7 of 7 items passed, 2881 s
+   PASS  drc          3 of 3 items passed, 2948 s
+   PASS  grid         7 of 7 items passed, 3561 s
+   PASS  power        4 of 4 items passed, 3985 s
+   PASS  crossings    8 of 8 items passed, 4581 s
+   PASS  macros       15 of 15 items passed, 4958 s
+   PASS  ir           2 of 2 items passed, 5326 s
+   OPEN  electrical   7 of 13 items passed, 5797 s
+   PASS  parasitics   3 of 3 items passed, 5802 s
+   OPEN  slack        35 of 42 items passed, 5811 s
+   PASS  corners      11 of 11 items passed, 5811 s
+   fail setup/func/SS: -0.057385 ns (at least 0), u_regs.cw_value_2[0]$_SDFF_PP0_/QN to u_regs.cw_value_2[31]$_SDFF_PP0_/D; 246 of 67415 endpoints miss, by 2.533 ns in all
+   fail hold/func/FF: -0.017659 ns (at least 0), dl_data[118] to u_link_rx.link_data[118]$_DFF_P_/D; 80 of 67415 endpoints miss, by 0.4168 ns in all
+   fail hold/shift/FF: -0.019659 ns (at least 0), dl_data[118] to u_link_rx.link_data[118]$_DFF_P_/D; 107 of 67415 endpoints miss, by 0.603 ns in all
+   fail slew/func/SS: 21 pins over; worst _204646_/A3 0.3809 ns (at most 0.32), _204660_/A3 0.3808 ns (at most 0.32)
+
+The sign-off's setup and hold figures match the flow's timer on the same
+extracted routes. The clock checks (clock slew, port register skew) had not
+run.
 
 Final revision
 --------------
@@ -168,8 +213,24 @@ The final revision of the same RTL was started beside it and stopped in its
 global placement, to leave memory for the ECO stage. Neither revision of this
 RTL has been taken through the clock tree.
 
+Faults found
+------------
+
+- The recipe of ``flow-skew-final-%`` gave ``USR_SKEW_STAGE=final`` to
+  ``mkdir`` alone, so the port register skew script read ``cts.odb`` when
+  ``make signoff`` ran it. The figures that the script gave for routed
+  databases (run pass6) are therefore those of the clock tree stage. Commit
+  ``757150a`` exports the variable.
+- A CI run of commit ``ff4294b`` failed in the base's mutant run, which could
+  not start its bench (``prlimit: failed to execute .../test=workload.sh:
+  Text file busy``). The same commands passed on commit ``53dafcb``, and the
+  run was repeated on the next commit. This fault lies in the sign-off
+  command's mutant runner, not in the design.
+
 Not run
 -------
 
+- The ECO stage's detailed route to its end, and so the final stage from it.
 - The final revision's detailed route, ECO and sign-off.
-- The base's views and their read-back.
+- The base's views and their read-back, and the project's own checks on the
+  routed base (port register skew, scan shift, four-state).

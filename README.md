@@ -22,7 +22,12 @@ clock leaf, and a useful-skew stage after global route (runs `pass8` to
 
 On that flow the base of the RTL of `a41de9c` was routed in detail without a
 violation and judged by the full `signoff run` with `--record` (run
-`pass11-base`): SIGNOFF_VERDICT. Setup misses by 57.4 ps on 246 of 67,415
+`pass11-base`), which was still in its routing check after 2 h 55 min and gave
+no verdict and no record row by the time these figures were written. Of its
+checks that ended, design, size, bench, structure, coverage, placement,
+equivalence, gate simulation, rtl, mutants, LVS, DRC, grid, power, crossings,
+macros, IR drop, parasitics and corners pass, and slack and electrical are
+open. Setup misses by 57.4 ps on 246 of 67,415
 endpoints (2.5 ns in all), nearly all on the codeword counters' increment,
 hold by 17.7 ps at FF at link port registers, and 21 pins are over the slew
 limit at SS. The ECO stage, now split into a repair session and a routing session, repaired that database to -18.8 ps setup before routing, but its detailed route was stopped for memory twice and has not finished. The final revision of that RTL reads -28.5 ps on its
@@ -101,7 +106,7 @@ repeats the final revision's skew stage on the flow of commit `faedbff`
 | Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base of the RTL of `a41de9c` with useful skew: -57.4 ps, 246 endpoints, -2.5 ns (sign-off; -15.7 ps on the global routes); -18.8 ps after the ECO stage's repair, before its detailed route (flow's timer); final revision of that RTL -28.5 ps on the global routes; base of the RTL of `3082cfc` placed at +1.2 ps; earlier: routed base -255.0 ps and final -366.2 ps (sign-off of the RTL of `2c41ef6`) | `pass11`, `pass6` |
 | Hold | 8 ps uncertainty | routed base: -17.7 ps at FF in mission mode (80 endpoints) and -19.7 ps in shift mode, at link port registers (`dl_data[118]`), where a delay cell would take the input's setup path below zero (sign-off); final revision -26.2 ps at FF on the global routes, at link port registers | `pass11` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
-| Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script, which takes only registers wired straight to a port, reads at most 34.9 ps (base) and 25.4 ps (final) | `pass6` |
+| Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script read at most 34.9 ps (base) and 25.4 ps (final), but through a recipe fault (fixed in commit `757150a`) it read the clock tree stage's database, not the routed one | `pass6` |
 | Utilization | 52% final, about 48% base | final 52.0%, base 44.2% (open) | `pass8` |
 | Outline | 1.4:1, long west and east edges | 233.982 by 327.510 um core | `place-234` |
 | Same outline, pins and macros | script finds every final pin and macro at the base's place | 750 pins and 18 macros matched; the check fails on copies with one pin moved, one macro turned, and both (`tests/outline/outline_negative.sh`, `runs/outline-check.rst`); `make signoff` compares the routed databases | `place-234`, `outline-check` |
@@ -112,7 +117,7 @@ repeats the final revision's skew stage on the flow of commit `faedbff`
 | Sign-off run, base | `signoff run` in full | pass: size, design, bench, structure, coverage, equiv, placement, rtl, gatesim, crossings, mutants, grid, drc, lvs, routing, parasitics, corners, macros, power, sdc, constrained, exceptions, goals, ir; open: slack, electrical, clocks; fail: record (no `runs/signoff.csv` row for the base) | `pass6-base` |
 | Sign-off run, final | `signoff run` in full, with `--record` | pass: design, bench, coverage, equiv, gatesim, grid, mutants, crossings, drc, placement, parasitics, corners, power, exceptions, constrained, sdc, macros, goals, and every item of rtl, lvs, ir and routing; open: slack, electrical, clocks; fail: size, and structure on the base's constant-output entry (moved by commit `62651c2`, after which `--only structure` passes) | `pass6-fcs` |
 | Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass6-base` |
-| Slew | Liberty and SDC limits | sign-off: 671 pins on 116 nets over at SS (base) and 84 pins (final), worst 0.547 ns on buffered nets of 34 to 56 loads; with the 30% margin at global route, 2 pins at the slow corner on the flow's timer (which also reads 671 on run `pass6-base`) | `pass6`, `pass7-base` |
+| Slew | Liberty and SDC limits | routed base of the RTL of `a41de9c`: 21 pins over at SS, 20 at TT and 36 at FF, worst 0.381 ns at SS against 0.32 ns (sign-off); earlier 671 pins at SS (run `pass6-base`) before the 30% slew margin at global route | `pass11-base`, `pass6` |
 | Clock slew | 60 ps at TT | 1,058 clock pins over (base, up to 201.5 ps) and 1,216 (final, 188.7 ps), behind the codeword counters' clock gates; with the tree stage's split of long gated nets, 142 clock pins over 60 ps at the slow corner on the routed base against 1,563 in run `pass6-base` (flow's timer; not yet signed off) | `pass6`, `pass7-base` |
 | DRC | no rule beyond a stock block's | every judged rule passes on both routed revisions (159 of 792 windows) | `pass6` |
 | Power | sign-off on the workload | passes (an estimate: the macros count only their Liberty and stated power) | `pass6-base` |
@@ -126,9 +131,9 @@ Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
   the design review with both rounds of findings (`doc/design_review.rst`) and
   the protocol models (`doc/protocol_models.rst`, `make model`).
-- The RTL of both revisions, frozen, the reference model, the case generator
-  and the testbench. Every bench run passes on both revisions with no link
-  stall, and coverage and the mutant bars pass on both.
+- The RTL of both revisions, the reference model, the case generator and the
+  testbench. Every bench run passes on both revisions with no link stall, and
+  coverage and the mutant bars pass on both (RTL of `3082cfc`).
 - Constraints for `func` and `shift`, the flow through detailed placement with
   scan chains on both revisions, and CI.
 - Both revisions of the RTL of commit `2c41ef6` routed in detail without a
@@ -136,9 +141,11 @@ Closed:
   `signoff run`: DRC, LVS, routing, IR drop (at most 1.34%), the rtl check,
   equivalence, crossings and the bench on the routed netlist pass on both
   (`runs/pass6.rst`).
-- The base revision of the current RTL (commit `a41de9c`) routed in detail
-  without a violation and streamed to GDS on the flow of commit `0b2fc1a`
-  (`runs/pass7.rst`); its sign-off is still to be run.
+- The base of the RTL of commit `a41de9c`, with the useful-skew stage, routed
+  in detail without a violation (run `pass11-base`, `runs/pass11.rst`). Its
+  full `signoff run` passed every check that ended except slack and
+  electrical, and had not ended its routing check when these figures were
+  written.
 - The placed setup target of -44 ps: -22.5 ps on the base and -10.1 ps on the
   final revision, with the cells of failing paths in SLVT (run `pass8`).
 - `make signoff` runs every step, whatever fails, and exits non-zero unless
@@ -149,41 +156,26 @@ Closed:
   both revisions, at 128,754 and 156,768 of 320,000 cells.
 
 Open (also in `signoff/pending`):
-- Setup timing: -255.0 ps (base) and -366.2 ps (final) in the sign-off of run
-  `pass6`. Commit `a41de9c` moves the header CRC trees ahead of the staging
-  bank select; on it the routed base reads -204.8 ps on the flow's timer (run
-  `pass7-base`), with the walker's slot data to its step table now worst.
-  Since commit `e900dc3` the placement stage moves the cells of failing paths
-  to SLVT, and the placed base meets the placed target of -44 ps at -22.5 ps
-  (run `pass8`). Run `pass8`'s hold repair put delay cells where they delayed
-  long paths too, and its base read -148.1 ps at global route. Since commit
-  `f2be176` no delay cell may take a path below zero setup slack, and since
-  `70a2c37` the scan chains are ordered by clock leaf after the tree: the base
-  reads -38.0 ps after the clock tree stage and -46.4 ps (TNS -5.9 ns, 513
-  endpoints) at the end of global route, with the packer's head to its byte
-  stage worst (`runs/pass9.rst`). Run `pass9` has not been routed in detail.
-  Most of those capture registers are clocked early, on the gate tree, and
-  have room on the paths they launch. The useful-skew stage of run `pass10`
-  delays 465 of their clocks with 356 buffers; after its repair the base reads
-  -15.7 ps (TNS -0.1 ns) on the global routes, with codeword counter 2's
-  increment worst, and the final revision -20.5 ps after the setup repair and
-  -42.6 ps at the end of the stage, on the link's grant bank into the FCS
-  context group's read skip (`runs/pass10.rst`). The walker's pointer loop has no room and stays as it is.
+- Setup timing: the routed base of run `pass11-base` misses by 57.4 ps on 246
+  endpoints (2.5 ns in all), nearly all on the codeword counters' +1, which
+  synthesis had built as an OR ripple. The RTL of `3082cfc` builds it from
+  groups of four bits and shortens the final revision's grant flow to read
+  skip path, and its base places at +1.2 ps, but it has not yet been taken
+  through the clock tree and routing. The final revision of `a41de9c` reads
+  -28.5 ps on its global routes (run `pass11-fcs`). The history of this item,
+  from -255.0 ps and -366.2 ps in run `pass6`, is in the records of runs
+  `pass7` to `pass11`.
 - Clock tree: the specification's targets of 450 ps insertion delay and
   15 ps between a clock gate's registers and the ungated mean at SS are not
   met (594 ps, and -50 to +90 ps by gate, run `pass8-base`). A balance of the
   gates at SS did not reduce the hold misses and cost setup, and was left out
   (`runs/pass9.rst`).
-- Hold: up to 1.6 ps (base) and 11.9 ps (final, at the FCS context group's
-  macro enables) in mission mode, and up to 3.6 ps (base) and 13.9 ps (final)
-  in shift mode; the routed base of run `pass7-base` misses by 10.5 ps at FF
-  on the flow's timer.
-- Slew: 671 pins over at SS on the routed base and 84 on the final revision,
-  on buffered wide nets. They come with detailed routing: the placement
-  estimate read 30 to 100% of the extracted slew on them. The repair at global
-  route keeps a 30% slew margin since commit `0b2fc1a`; the routed base of
-  run `pass7-base` has 2 pins over at the slow corner on the flow's timer,
-  not yet judged by the sign-off.
+- Hold: the routed base misses by 17.7 ps at FF in mission mode and 19.7 ps
+  in shift mode, at link port registers, where a delay cell at the register
+  would take the same input's setup path below zero; the final revision reads
+  -26.2 ps at those registers on its global routes.
+- Slew: 21 pins over the 0.32 ns limit at SS on the routed base (worst
+  0.381 ns), 36 at FF.
 - Clocks: clock slew up to 201.5 ps against 60 ps at TT behind the codeword
   counters' clock gates, and 2 (base) and 4 (final) port registers over the
   skew limit. The tree stage splits long gated clock nets since commit
@@ -197,12 +189,19 @@ Open (also in `signoff/pending`):
   output budget by up to 122.7 ps. With the resets timed as in mission mode
   (commit `5a312d9`) and the chains ending at the south edge (commit
   `0690b0e`), both pass in the sign-off's slack check of run `pass7-base`.
-- The ECO stage exists (`flow/eco.tcl`, which since commit `f2be176` repairs
-  hold without setup loss) but has not run to the end on any routed database,
-  so the flow leaves it out unless `USR_ECO=1` is given. Runs `pass6` and
-  `pass7` were finished without it.
-- The sign-off's record check: `runs/signoff.csv` holds the final
-  revision's figures (run `pass6-fcs`); the base has no row yet.
+- The ECO stage (`flow/eco.tcl`, then `flow/eco_route.tcl` for its detailed
+  route) has run its repair on the routed base (setup -57.4 to -18.8 ps), but
+  its detailed route needed 31 to 34 GB and was stopped for memory twice
+  beside the sign-off run, so it has never run to its end. The flow leaves it
+  out unless `USR_ECO=1` is given.
+- The record check: `runs/signoff.csv` holds the final revision's figures of
+  run `pass6-fcs`; the base's row is still missing, since the full run of
+  `pass11-base` had not ended.
+- The release: no view of a routed database of the RTL of `3082cfc` exists,
+  `make signoff` has not been run from a clean checkout, and 1.0 is not
+  released or tagged. A clean `make signoff` runs both revisions from
+  synthesis to sign-off, about 10 hours each on this machine, so it does not
+  fit in one working session.
 - Size: the final revision is 18% larger than the base in placed cell area
   (run `pass8`) rather than the planned 8%, so the base places at 44.2% in
   the shared outline against the planned 48% (pending row
@@ -243,11 +242,11 @@ needs Debian's `rumur`.
 | `make bench REV=base` | the testbench of one revision under `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (outside CI) |
-| `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-skewed-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; the final stage reads the routed database unless `USR_ECO=1` puts the ECO stage in) |
+| `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-skewed-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; the ECO stage repairs in one session and routes in another, and the final stage reads the routed database unless `USR_ECO=1` puts the ECO stage in) |
 | `make scan-sim REV=base` | shifts every scan chain of the routed netlist (`SCAN_SIM_STAGE=cts` for the database after the clock tree) |
 | `make xcheck REV=base` | four-state check of the control outputs after reset |
 | `make views REV=base` | hand-off views of one revision, then their read-back against the block at each corner |
 | `make flow-views-readback-test` | the read-back on altered copies of the base revision's slow views (outside CI) |
 | `make signoff` | both revisions to GDS and views, the outline check on the routed databases, each revision's own checks (targets, port register skew, scan shift, four-state) and `signoff run` on each; every step runs, and the target exits non-zero if any step fails or any revision's verdict is not SIGNOFF PASS |
 
-`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `f087708` with an empty HOME it passed in 70 minutes (4,174 s) beside a 10-thread detailed route and a 6-thread flow run. Run record `ci-time` gives the steps that took this time and the changes that followed. From a clean clone of commit `eb8b892` it passed in 23 minutes (1,357 s) beside a 10-thread detailed route and a 4-thread flow run.
+`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `f087708` with an empty HOME it passed in 70 minutes (4,174 s) beside a 10-thread detailed route and a 6-thread flow run. Run record `ci-time` gives the steps that took this time and the changes that followed. From a clean clone of commit `eb8b892` it passed in 23 minutes (1,357 s) beside a 10-thread detailed route and a 4-thread flow run, and of commit `9f22718`, which has every code change behind the README's figures, in 19 minutes (1,145 s) beside the sign-off run. A run of commit `ff4294b` failed once in the sign-off command's mutant runner, which could not start a bench script (`Text file busy`); the same commands passed before and after it.
