@@ -98,6 +98,18 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0 -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_dont_use $delay_cells
+
+# Repair what the delay cells left with plain buffers
+# The repair takes a delay cell for every hold buffer, and where a path's setup slack cannot take
+# that cell's delay at the slow corner it leaves the endpoint as it is. After the tree of run
+# pass12-base it left 85 link port registers at up to -11.4 ps, with 54 to 89 ps of setup slack.
+# With the delay cells barred again, a second pass in each mode uses plain buffers: on that
+# database it repaired all 195 endpoints under zero with 185 buffers, and setup did not change
+# (runs/pass12/hold_buffers.tcl).
+repair_timing -hold -hold_margin 0 -verbose
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 0 -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_slack "hold repaired"
 
 # Legalize only new and resized cells
