@@ -8,9 +8,24 @@ set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Route the changed nets
-# The detailed router keeps the wires of every net that is still routed.
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 30
+# Route every net again from the repair session's guides
+# The repair session routed the whole block globally before its incremental route, so every net
+# has a new guide while the nets it left alone keep their old detailed wires. Routed over those
+# wires, the router's first iteration left 3,308,743 markers at 30% of the block and 4,955,819 at
+# 50% on the base of run pass11, and was stopped. The detailed wires of every signal net are
+# therefore removed, and the block is routed in detail as in the routing stage, from guides that
+# agree with the repaired netlist.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+}
+puts "USR eco: detailed wires of $destroyed nets removed"
+set route_options [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log \
+    -drc_report_iter_step 5 -verbose 1 \
+    -droute_end_iter [expr {[info exists ::env(USR_DROUTE_END_ITER)] ? $::env(USR_DROUTE_END_ITER) : 30}]]
+detailed_route {*}$route_options
 
 # Repair antennas on the new routes
 # Rerouted long nets can break the antenna rule again, so the check and repair are repeated up to
@@ -20,7 +35,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "USR eco: $antennas antenna violations after routing round $round"
     if {!$antennas} break
     repair_antennas -jumper_only -iterations 3
-    detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 30
+    detailed_route {*}$route_options
 }
 if {$antennas} {
     set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
