@@ -470,7 +470,11 @@ needs no buffers to match levels, are expected to shorten the insertion delay.
 Hold is repaired after the tree to the constraints' 8 ps uncertainty, and on
 the global routes to 10 ps above it, because hold at FF in run ``pass7-base``
 read 20 ps worse on the extracted routes than on the global routes. Neither
-repair may take a path below zero setup slack.
+repair may take a path below zero setup slack. Each repair first uses the
+kit's delay cells and then plain buffers, because a delay cell's slow-corner
+delay does not fit the setup slack of the link port registers (54 to 89 ps
+in run ``pass12-base``), and the repair leaves such an endpoint rather than
+choose a smaller cell.
 
 Useful skew
 ~~~~~~~~~~~

@@ -104,3 +104,6 @@ ci-time,2026-12-24,eb8b892,base,global placement (legalized),,,,,,,42.3%,make ci
 pass11-base,2026-12-25,1ce21f5 (RTL of a41de9c),base,detailed route,-57.4,-2.5,-17.7,0,0,,,pass10-base routed in 6 iterations (2 h 16 min at 10 threads; 26.9 GB peak); sign-off slack check: 246 endpoints miss setup (codeword counter 2 increment); hold at link port registers; 21 slew pins at SS; ECO stage left out
 pass11-fcs,2026-12-25,faedbff (RTL of a41de9c),fcs,useful skew,-28.5,-0.2,-26.2,0,,,,skew stage with a second setup repair after legalization (-42.6 ps before it); hold at link port registers; not routed in detail
 pass11-rtl,2026-12-25,3082cfc,base,detailed placement,1.2,0.0,-11.7,,,24484,44.1%,RTL with the counter increment in groups of four bits and the grant flow and read skip in kept groups; 160327 cells; SLVT 19.2%
+pass12-eco,2026-12-25,5ab0c96 (RTL of a41de9c),base,ECO route,-62.5,-0.8,-18.8,0,0,,,ECO stage on pass11-base: repair of the end of pass11 (505 cells) then every signal wire removed and the block routed again from the repair's guides (6 iterations; 1 h 55 min at 10 threads; 27.6 GB); a first route over the old wires stopped at 4955819 markers; flow's timer on the extracted routes; worst path still the counter 2 ripple
+pass12-base,2026-12-25,0db2bf3 (RTL of 3082cfc),base,useful skew,-9.7,0.0,-34.8,0,,,,tree and global route of d5260e3 (the global route with one extra plain-buffer hold pass from a script edited while it ran); tree -33.6 ps; global route -32.7 ps hold +8.4 ps; skew stage 141 buffers delay 213 flip-flops; the second setup repair left hold -34.8 ps at link port registers (dl_data[91]); -14.7 ps and hold -5.3 ps before it
+pass12-fcs,2026-12-25,d5260e3 (RTL of 3082cfc),fcs,clock tree,-125.0,-0.3,-10.2,,,,,placed at -89.7 ps on one endpoint (link grant bank to the FCS group's read skip; 189086 cells; 28773 um2; 51.8%; SLVT 19.0%); tree stage without the plain-buffer pass; its last reports lost to a script edited while it ran

@@ -8,7 +8,7 @@ them to the packet buffer on a 256-bit AXI4-Stream. It is one flat ASAP7 block
 at 1.125 GHz with 18 SRAM macros, built in two revisions from one source tree:
 `base`, and `fcs`, which adds an Ethernet FCS check on every packet PDU.
 
-![Base revision of the RTL of a41de9c after detailed routing (run pass11-base)](runs/pass11-base-routed.png)
+![Base revision of the RTL of a41de9c after the ECO stage's detailed route (run pass12-eco)](runs/pass12-base-eco-routed.png)
 
 **The block is not signed off.** The RTL of both revisions is complete and
 passes its testbench at one beat per cycle. Both revisions of an earlier RTL
@@ -23,22 +23,28 @@ clock leaf, and a useful-skew stage after global route (runs `pass8` to
 On that flow the base of the RTL of `a41de9c` was routed in detail without a
 violation and judged by the full `signoff run` with `--record` (run
 `pass11-base`), which was still in its routing check after 2 h 55 min and gave
-no verdict and no record row by the time these figures were written. Of its
-checks that ended, design, size, bench, structure, coverage, placement,
-equivalence, gate simulation, rtl, mutants, LVS, DRC, grid, power, crossings,
-macros, IR drop, parasitics and corners pass, and slack and electrical are
-open. Setup misses by 57.4 ps on 246 of 67,415
-endpoints (2.5 ns in all), nearly all on the codeword counters' increment,
-hold by 17.7 ps at FF at link port registers, and 21 pins are over the slew
-limit at SS. The ECO stage, now split into a repair session and a routing session, repaired that database to -18.8 ps setup before routing, but its detailed route was stopped for memory twice and has not finished. The final revision of that RTL reads -28.5 ps on its
-global routes (run `pass11-fcs`) and was not routed in detail.
+no verdict and no record row. Of its checks that ended, design, size, bench,
+structure, coverage, placement, equivalence, gate simulation, rtl, mutants,
+LVS, DRC, grid, power, crossings, macros, IR drop, parasitics and corners
+pass, and slack and electrical are open. Setup misses by 57.4 ps on 246 of
+67,415 endpoints (2.5 ns in all), nearly all on the codeword counters'
+increment, hold by 17.7 ps at FF at link port registers, and 21 pins are over
+the slew limit at SS. The ECO stage has now run to its end on that database
+(run `pass12-eco`): it repaired on the extracted routes and routed the block
+again in detail without a violation. On the flow's timer this took the total
+from -2.5 to -0.8 ns, but the worst path, the counters' increment, read
+-62.5 ps after the new route, and hold -18.8 ps.
 
 Two RTL changes made after `pass11-base` was routed take the counters'
 increment and the final revision's worst path from 17 and 19 cells of logic to
-10 and 14, and the base of that RTL places at +1.2 ps setup (run
-`pass11-rtl`, against -22.5 ps in run `pass8`). It has not yet been taken
-through the clock tree, routing or sign-off. Every miss stands in
-`signoff/pending` with its figure.
+10 and 14. The base of that RTL (commit `3082cfc`) places at +1.2 ps and
+reaches -9.7 ps setup on its global routes after the useful-skew stage (run
+`pass12-base`, against -15.7 ps for the old RTL), but that stage's last setup
+repair left hold at -34.8 ps at link port registers. It is being routed in
+detail. The final revision of that RTL reads -125.0 ps after the clock tree
+on one path, from the link's grant bank into the FCS context group's read
+skip (run `pass12-fcs`). Every miss stands in `signoff/pending` with its
+figure.
 
 ## RTL freeze
 
@@ -93,7 +99,10 @@ global-routed databases through the useful-skew stage of commit `1ce21f5`
 and judges it by the full sign-off (`pass11-base`), runs the ECO stage on it,
 repeats the final revision's skew stage on the flow of commit `faedbff`
 (`pass11-fcs`), and places the base of the RTL of commit `3082cfc`
-(`pass11-rtl`, `runs/pass11.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
+(`pass11-rtl`, `runs/pass11.rst`). Run `pass12` takes the ECO stage to its end on
+run `pass11-base` (`pass12-eco`) and takes the RTL of commit `3082cfc` through
+the tree, global route and skew stages (`pass12-base`) and the final revision
+through its tree (`pass12-fcs`, `runs/pass12.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
 `runs/pass4.rst`).
 
 | Target | Requirement | Result | Run |
@@ -103,8 +112,8 @@ repeats the final revision's skew stage on the flow of commit `faedbff`
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 18 of 20, final 30 of 30 and 18 of 20 (RTL of `3082cfc`); the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | base 98.0% and 98.0%, final 99.0% and 99.2% (RTL of `3082cfc`) | `signoff run --only coverage` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base of the RTL of `a41de9c` with useful skew: -57.4 ps, 246 endpoints, -2.5 ns (sign-off; -15.7 ps on the global routes); -18.8 ps after the ECO stage's repair, before its detailed route (flow's timer); final revision of that RTL -28.5 ps on the global routes; base of the RTL of `3082cfc` placed at +1.2 ps; earlier: routed base -255.0 ps and final -366.2 ps (sign-off of the RTL of `2c41ef6`) | `pass11`, `pass6` |
-| Hold | 8 ps uncertainty | routed base: -17.7 ps at FF in mission mode (80 endpoints) and -19.7 ps in shift mode, at link port registers (`dl_data[118]`), where a delay cell would take the input's setup path below zero (sign-off); final revision -26.2 ps at FF on the global routes, at link port registers | `pass11` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base of the RTL of `a41de9c` with useful skew: -57.4 ps, 246 endpoints, -2.5 ns (sign-off; -15.7 ps on the global routes); after the ECO stage's repair and new route -62.5 ps, -0.8 ns (flow's timer); final revision of that RTL -28.5 ps on the global routes; base of the RTL of `3082cfc` placed at +1.2 ps and -9.7 ps on the global routes after the skew stage, its final revision -125.0 ps after the tree; earlier: routed base -255.0 ps and final -366.2 ps (sign-off of the RTL of `2c41ef6`) | `pass11`, `pass12`, `pass6` |
+| Hold | 8 ps uncertainty | routed base: -17.7 ps at FF in mission mode (80 endpoints) and -19.7 ps in shift mode, at link port registers (`dl_data[118]`), which the repair left because a delay cell did not fit their setup slack (sign-off); -18.8 ps after the ECO stage (flow's timer); base of the RTL of `3082cfc` -34.8 ps at link port registers on the global routes after the skew stage's last setup repair | `pass11`, `pass12` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
 | Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script read at most 34.9 ps (base) and 25.4 ps (final), but through a recipe fault (fixed in commit `757150a`) it read the clock tree stage's database, not the routed one | `pass6` |
 | Utilization | 52% final, about 48% base | final 52.0%, base 44.2% (open) | `pass8` |
@@ -113,7 +122,7 @@ repeats the final revision's skew stage on the flow of commit `faedbff`
 | SLVT | at most 25% of cells | placed base 19.0% and final 19.2%, base 17.5% after the clock tree stage | `pass8` |
 | Size | about 50,000 instances (the requirements' estimate); corrected to 160,000 synthesized cells for the final revision, buffers and ties aside, with the lock's ceiling of 320,000 (sign-off bar 1.5 times that) | the sign-off's size check counts 128,754 (base) and 156,768 (final) synthesized cells, buffers and ties aside, and passes both; placed: base 160,276, final 190,414 cells | `pass8` |
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the placed netlist of both revisions | `make scan-sim` |
-| Routing | M2 to M7, no overflow | detailed routing without a violation: base of the RTL of `a41de9c` after 6 iterations (2 h 16 min at 10 threads, 26.9 GB peak); earlier base after 8 iterations and final after 9 | `pass11-base`, `pass6` |
+| Routing | M2 to M7, no overflow | detailed routing without a violation: base of the RTL of `a41de9c` after 6 iterations (2 h 16 min at 10 threads, 26.9 GB peak), and again after the ECO stage's repair in 6 iterations (1 h 55 min, 27.6 GB); earlier base after 8 iterations and final after 9 | `pass11-base`, `pass12-eco`, `pass6` |
 | Sign-off run, base | `signoff run` in full | pass: size, design, bench, structure, coverage, equiv, placement, rtl, gatesim, crossings, mutants, grid, drc, lvs, routing, parasitics, corners, macros, power, sdc, constrained, exceptions, goals, ir; open: slack, electrical, clocks; fail: record (no `runs/signoff.csv` row for the base) | `pass6-base` |
 | Sign-off run, final | `signoff run` in full, with `--record` | pass: design, bench, coverage, equiv, gatesim, grid, mutants, crossings, drc, placement, parasitics, corners, power, exceptions, constrained, sdc, macros, goals, and every item of rtl, lvs, ir and routing; open: slack, electrical, clocks; fail: size, and structure on the base's constant-output entry (moved by commit `62651c2`, after which `--only structure` passes) | `pass6-fcs` |
 | Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass6-base` |
@@ -158,11 +167,14 @@ Closed:
 Open (also in `signoff/pending`):
 - Setup timing: the routed base of run `pass11-base` misses by 57.4 ps on 246
   endpoints (2.5 ns in all), nearly all on the codeword counters' +1, which
-  synthesis had built as an OR ripple. The RTL of `3082cfc` builds it from
-  groups of four bits and shortens the final revision's grant flow to read
-  skip path, and its base places at +1.2 ps, but it has not yet been taken
-  through the clock tree and routing. The final revision of `a41de9c` reads
-  -28.5 ps on its global routes (run `pass11-fcs`). The history of this item,
+  synthesis had built as an OR ripple, and by 62.5 ps after the ECO stage
+  (run `pass12-eco`). The RTL of `3082cfc` builds the +1 from groups of four
+  bits and shortens the final revision's grant flow to read skip path. Its
+  base reads -9.7 ps on the global routes after the skew stage (run
+  `pass12-base`) and has no routed figure yet. Its final revision reads
+  -125.0 ps after the tree on that same grant flow to read skip path (run
+  `pass12-fcs`). The final revision of `a41de9c` reads -28.5 ps on its global
+  routes (run `pass11-fcs`). The history of this item,
   from -255.0 ps and -366.2 ps in run `pass6`, is in the records of runs
   `pass7` to `pass11`.
 - Clock tree: the specification's targets of 450 ps insertion delay and
@@ -171,9 +183,13 @@ Open (also in `signoff/pending`):
   gates at SS did not reduce the hold misses and cost setup, and was left out
   (`runs/pass9.rst`).
 - Hold: the routed base misses by 17.7 ps at FF in mission mode and 19.7 ps
-  in shift mode, at link port registers, where a delay cell at the register
-  would take the same input's setup path below zero; the final revision reads
-  -26.2 ps at those registers on its global routes.
+  in shift mode, at link port registers, and by 18.8 ps after the ECO stage.
+  The repair left them because it offers only delay cells, whose slow-corner
+  delay those paths cannot take. Since commit `0db2bf3` each hold repair is
+  followed by a pass with plain buffers, which repaired all of them on the
+  tree of run `pass12-base`. On that run's global routes the skew stage's last
+  setup repair then took hold at the same registers from -5.3 to -34.8 ps, and
+  the stage does not yet repair hold after it.
 - Slew: 21 pins over the 0.32 ns limit at SS on the routed base (worst
   0.381 ns), 36 at FF.
 - Clocks: clock slew up to 201.5 ps against 60 ps at TT behind the codeword
@@ -190,10 +206,14 @@ Open (also in `signoff/pending`):
   (commit `5a312d9`) and the chains ending at the south edge (commit
   `0690b0e`), both pass in the sign-off's slack check of run `pass7-base`.
 - The ECO stage (`flow/eco.tcl`, then `flow/eco_route.tcl` for its detailed
-  route) has run its repair on the routed base (setup -57.4 to -18.8 ps), but
-  its detailed route needed 31 to 34 GB and was stopped for memory twice
-  beside the sign-off run, so it has never run to its end. The flow leaves it
-  out unless `USR_ECO=1` is given.
+  route) has run to its end once, on the routed base of the old RTL (run
+  `pass12-eco`): the new route has no violation, and the sign-off's
+  equivalence and placement checks pass on it. It took TNS from -2.5 to
+  -0.8 ns but the worst path from -57.4 to -62.5 ps, because the block is
+  routed again in full and the repair's estimate holds only for unchanged
+  wires. Its routing session alone took 2 h 12 min. The flow leaves it out
+  unless `USR_ECO=1` is given, until it has improved a routed database of the
+  current RTL.
 - The record check: `runs/signoff.csv` holds the final revision's figures of
   run `pass6-fcs`; the base's row is still missing, since the full run of
   `pass11-base` had not ended.
