@@ -501,7 +501,9 @@ the figures in this note:
   functional output budget of ``scan_out[14]`` failed in run ``pass6``. Both
   pass in the sign-off's slack check of run ``pass7-base``, which has not had
   a full sign-off.
-- The ECO stage has not run to the end on any routed database.
+- The ECO stage has run to its end once, on the routed base of an earlier
+  RTL (run ``pass12-eco``), and is not yet part of the flow that builds
+  your views.
 - The sign-off record holds the final revision's figures only.
 - The base places at 44.2% utilization against the planned 48%, since the
   final revision sets the shared outline.

@@ -33,6 +33,12 @@ check_placement -verbose
 # about 15% more cells, which leaves room under the quarter that the requirements allow.
 source [file dirname [info script]]/vt_swap.tcl
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+
+# Bar the fractional drives again
+# Freeing every SLVT cell also freed the SLVT cells of the platform's barred sizes. Synthesis had
+# mapped a NOR2x1 on the final revision's worst path, and after the tree it was a NOR2xp67 in
+# SLVT driving a long wire in 110.9 ps (run pass12-fcs).
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7_75t_SL */*xp*_ASAP7_75t_SL}]
 estimate_parasitics -placement
 swap_to_slvt 0 0.20
 

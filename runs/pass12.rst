@@ -74,6 +74,20 @@ was run on this database. The hold repair left 48 endpoints, for the reason
 given below, and the plain-buffer pass that now follows it had not yet been
 written when this repair ran.
 
+The sign-off command ran a subset of its checks on this database
+(``--only equiv,placement,antenna,drc,lvs,parasitics,slack,electrical,clocks``,
+6 jobs). Equivalence with the synthesized netlist and placement passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 138 s
+   PASS  placement    4 of 4 items passed, 178 s
+
+The run was stopped after 50 minutes, in its DRC windows and the shift mode's
+timing, when free memory fell under 3 GB beside the restructured base's
+detailed route, so antenna, DRC, LVS, parasitics, slack, electrical and
+clocks gave no verdict on the ECO-routed base.
+
 .. image:: pass12-base-eco-routed.png
    :width: 400
 
@@ -240,4 +254,6 @@ Not run
 
 - Detailed routing of either revision of the restructured RTL. The base's
   skew stage ended too late in this pass for a 2 h route.
-- A whole sign-off of the ECO-routed base (see below for the checks that ran).
+- A whole sign-off of the ECO-routed base. Of the subset that was started,
+  only equivalence and placement ended.
+- The skew stage's hold after its last setup repair: no fix was tried.

@@ -208,7 +208,7 @@ Open (also in `signoff/pending`):
 - The ECO stage (`flow/eco.tcl`, then `flow/eco_route.tcl` for its detailed
   route) has run to its end once, on the routed base of the old RTL (run
   `pass12-eco`): the new route has no violation, and the sign-off's
-  equivalence and placement checks pass on it. It took TNS from -2.5 to
+  equivalence and placement checks pass on it (its DRC, LVS and timing checks were stopped for memory). It took TNS from -2.5 to
   -0.8 ns but the worst path from -57.4 to -62.5 ps, because the block is
   routed again in full and the repair's estimate holds only for unchanged
   wires. Its routing session alone took 2 h 12 min. The flow leaves it out
