@@ -249,6 +249,21 @@ script of ``d5260e3``, without the plain-buffer pass:
    USR cts: final          setup WNS -125.0 ps, TNS -0.3 ns, hold WNS -10.2 ps, 196879 cells, SLVT 19.3%
    USR cts: 68 register clock pins over 60 ps at the slow corner, worst 192.4 ps
 
+The worst path after the tree is the placed one. On it, a NOR2x1 of the
+synthesized netlist has become a NOR2xp67 in SLVT, which drives a long wire in
+110.9 ps. The platform bars the fractional drives, but the placement stage
+freed every SLVT cell for its threshold voltage swap, and with it their SLVT
+versions. Commit ``3039d1f`` bars them again after the swap's release. The
+final revision has not been placed again with it.
+
+The final revision's global route stage (``flow/route.tcl`` of ``0db2bf3``)
+had reached its setup repair when these figures were written:
+
+.. code-block:: text
+
+   USR route: design repaired setup WNS -126.7 ps, TNS -5.0 ns, hold WNS -57.0 ps
+   USR route: setup repaired setup WNS -97.6 ps, TNS -1.0 ns, hold WNS -57.0 ps
+
 Not run
 -------
 

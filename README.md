@@ -113,7 +113,7 @@ through its tree (`pass12-fcs`, `runs/pass12.rst`). Runs `pass3` and `pass4` are
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 18 of 20, final 30 of 30 and 18 of 20 (RTL of `3082cfc`); the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | base 98.0% and 98.0%, final 99.0% and 99.2% (RTL of `3082cfc`) | `signoff run --only coverage` |
 | Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base of the RTL of `a41de9c` with useful skew: -57.4 ps, 246 endpoints, -2.5 ns (sign-off; -15.7 ps on the global routes); after the ECO stage's repair and new route -62.5 ps, -0.8 ns (flow's timer); final revision of that RTL -28.5 ps on the global routes; base of the RTL of `3082cfc` placed at +1.2 ps and -9.7 ps on the global routes after the skew stage, its final revision -125.0 ps after the tree; earlier: routed base -255.0 ps and final -366.2 ps (sign-off of the RTL of `2c41ef6`) | `pass11`, `pass12`, `pass6` |
-| Hold | 8 ps uncertainty | routed base: -17.7 ps at FF in mission mode (80 endpoints) and -19.7 ps in shift mode, at link port registers (`dl_data[118]`), which the repair left because a delay cell did not fit their setup slack (sign-off); -18.8 ps after the ECO stage (flow's timer); base of the RTL of `3082cfc` -34.8 ps at link port registers on the global routes after the skew stage's last setup repair | `pass11`, `pass12` |
+| Hold | 8 ps uncertainty | routed base: -17.7 ps at FF in mission mode (80 endpoints) and -19.7 ps in shift mode, at link port registers (`dl_data[118]`) (sign-off); -18.8 ps after the ECO stage (flow's timer); base of the RTL of `3082cfc` -34.8 ps at link port registers on the global routes after the skew stage's last setup repair | `pass11`, `pass12` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
 | Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script read at most 34.9 ps (base) and 25.4 ps (final), but through a recipe fault (fixed in commit `757150a`) it read the clock tree stage's database, not the routed one | `pass6` |
 | Utilization | 52% final, about 48% base | final 52.0%, base 44.2% (open) | `pass8` |
@@ -184,12 +184,14 @@ Open (also in `signoff/pending`):
   (`runs/pass9.rst`).
 - Hold: the routed base misses by 17.7 ps at FF in mission mode and 19.7 ps
   in shift mode, at link port registers, and by 18.8 ps after the ECO stage.
-  The repair left them because it offers only delay cells, whose slow-corner
-  delay those paths cannot take. Since commit `0db2bf3` each hold repair is
-  followed by a pass with plain buffers, which repaired all of them on the
-  tree of run `pass12-base`. On that run's global routes the skew stage's last
-  setup repair then took hold at the same registers from -5.3 to -34.8 ps, and
-  the stage does not yet repair hold after it.
+  On the restructured base's tree the repair left the same registers, because
+  once the delay cells are freed it offers only them, and their slow-corner
+  delay does not fit those paths' setup slack. Since commit `0db2bf3` each
+  hold repair is followed by a pass with plain buffers, which repaired all 195
+  misses when tried on that tree (run `pass12-base`). On that run's global
+  routes the skew stage's last setup repair then took hold at the same
+  registers from -5.3 to -34.8 ps, and the stage does not yet repair hold
+  after it.
 - Slew: 21 pins over the 0.32 ns limit at SS on the routed base (worst
   0.381 ns), 36 at FF.
 - Clocks: clock slew up to 201.5 ps against 60 ps at TT behind the codeword
