@@ -226,11 +226,23 @@ at FF), the port register's late clock arrives at 383.0 ps, and no clock
 reconvergence credit applies between the two, so the derate on both whole
 clock paths lands on this window. The same registers have 54 to 89 ps of
 setup slack at SS, and every hold buffer costs about three times its fast
-delay there, so the window is narrow from both sides. The skew stage must
-repair hold after its last setup repair, or keep that repair off the hold
-buffers. That change has not been made or tried. The base was routed in
+delay there, so the window is narrow from both sides. The base was routed in
 detail from this database regardless, to have the restructured RTL's routed
 setup figure, with hold left to the ECO stage.
+
+A hold repair after the last setup repair was then tried on the saved
+database (``runs/pass12/hold_after.tcl``: delay cells, then plain buffers, at
+the stage's 10 ps margin, then legalization and incremental routing):
+
+.. code-block:: text
+
+   USR exp: skew stage       setup WNS -12.5 ps, TNS -0.1 ns, hold WNS -34.7 ps
+   [INFO RSZ-0032] Inserted 177 hold buffers.
+   USR exp: hold repaired    setup WNS -12.5 ps, TNS -0.1 ns, hold WNS -5.2 ps
+   USR exp: legalized        setup WNS -12.8 ps, TNS -0.2 ns, hold WNS -5.2 ps
+
+It recovers hold at almost no setup cost, but is not yet in
+``flow/skew_repair.tcl``.
 
 Final revision of the restructured RTL
 --------------------------------------
@@ -267,8 +279,12 @@ had reached its setup repair when these figures were written:
 Not run
 -------
 
-- Detailed routing of either revision of the restructured RTL. The base's
-  skew stage ended too late in this pass for a 2 h route.
+- Detailed routing of either revision of the restructured RTL to its end. The
+  base's route started at 12 threads from its skew-stage database and was in
+  its third iteration (11,898 markers after the second) when these figures
+  were written. The final revision's global route was still in its hold
+  repair.
 - A whole sign-off of the ECO-routed base. Of the subset that was started,
   only equivalence and placement ended.
-- The skew stage's hold after its last setup repair: no fix was tried.
+- The skew stage's hold repair after its last setup repair was tried on the
+  saved database only, not put in the flow.

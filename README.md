@@ -40,8 +40,8 @@ increment and the final revision's worst path from 17 and 19 cells of logic to
 10 and 14. The base of that RTL (commit `3082cfc`) places at +1.2 ps and
 reaches -9.7 ps setup on its global routes after the useful-skew stage (run
 `pass12-base`, against -15.7 ps for the old RTL), but that stage's last setup
-repair left hold at -34.8 ps at link port registers. It is being routed in
-detail. The final revision of that RTL reads -125.0 ps after the clock tree
+repair left hold at -34.8 ps at link port registers. Its detailed route had
+not finished when these figures were written. The final revision of that RTL reads -125.0 ps after the clock tree
 on one path, from the link's grant bank into the FCS context group's read
 skip (run `pass12-fcs`). Every miss stands in `signoff/pending` with its
 figure.
@@ -190,8 +190,9 @@ Open (also in `signoff/pending`):
   hold repair is followed by a pass with plain buffers, which repaired all 195
   misses when tried on that tree (run `pass12-base`). On that run's global
   routes the skew stage's last setup repair then took hold at the same
-  registers from -5.3 to -34.8 ps, and the stage does not yet repair hold
-  after it.
+  registers from -5.3 to -34.8 ps. A hold repair after it, tried on the
+  saved database, brought hold back to -5.2 ps at 0.3 ps of setup, but is not
+  yet in the stage.
 - Slew: 21 pins over the 0.32 ns limit at SS on the routed base (worst
   0.381 ns), 36 at FF.
 - Clocks: clock slew up to 201.5 ps against 60 ps at TT behind the codeword
