@@ -67,6 +67,28 @@ global_route -end_incremental -congestion_report_file $reports/skew_congestion_s
 check_placement -verbose
 estimate_parasitics -global_routing
 report_slack "setup repaired again"
+
+# Repair hold after the last setup repair
+# The setup repair swaps cells to faster threshold voltages, which shortens the hold paths too. In
+# run pass12-base it took hold at link port registers from -5.3 to -34.8 ps. The same repair as
+# above, delay cells first and plain buffers after, on that stage's database brought hold to
+# -5.2 ps and setup from -12.5 to -12.8 ps (runs/pass12/hold_after.tcl).
+global_route -start_incremental
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -verbose
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 10 -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -verbose
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 10 -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/skew_congestion_hold.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slack "hold repaired"
 report_checks -corner slow -path_delay max -group_path_count 3 > $reports/skew_repaired_setup_slow.rpt
 report_checks -corner fast -path_delay min -group_path_count 3 > $reports/skew_repaired_hold_fast.rpt
 
