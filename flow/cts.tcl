@@ -103,12 +103,14 @@ if {![llength $leaves]} {
     error "USR cts: no ungated leaf found on core_clk"
 }
 
-# Hang each macro clock pin on the nearest leaf
-# A pin more than 20 um from its leaf gets a buffer of its own beside the leaf, driven from the
-# leaf's input. On the leaf itself, the 33 to 74 um runs to the base revision's reserved macros
-# (run full-pass) slowed the leaf's flops too and clocked those macros 200 ps late.
-set far_distance [expr {20 * $dbu}]
-set far_buffers [dict create]
+# Hang each macro clock pin beside the nearest leaf
+# Every pin gets a BUFx16f of its own beside the leaf buffer, driven from the leaf's input, so that
+# it is clocked at the leaf's level. A macro clock pin loads 25 fF, against 0.4 fF for a flip-flop.
+# Hung on the leaf itself, the four clock pins of two output FIFO register files gave the leaf's
+# BUFx8 190.7 ps of slew at the slow corner, and its flip-flops with it, and a BUFx8 with one such
+# pin gave 61.6 ps (run pass13-fcs). Pins far from their leaf also slowed the leaf's flops and were
+# clocked 200 ps late in run full-pass.
+set macro_buffers 0
 foreach iterm $macro_clock_pins {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -123,26 +125,21 @@ foreach iterm $macro_clock_pins {
             set best_distance $distance
         }
     }
-    if {$best_distance > $far_distance} {
-        if {![dict exists $far_buffers [$best getName]]} {
-            set leaf_inst [[$best getFirstOutput] getInst]
-            set name "[$best getName]_macro"
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] ${name}_buffer]
-            set branch [odb::dbNet_create $block $name]
-            $branch setSigType CLOCK
-            lassign [$leaf_inst getLocation] leaf_x leaf_y
-            $buffer setLocation $leaf_x $leaf_y
-            $buffer setPlacementStatus PLACED
-            [$buffer findITerm A] connect [[$leaf_inst findITerm A] getNet]
-            [$buffer findITerm Y] connect $branch
-            dict set far_buffers [$best getName] $branch
-        }
-        set best [dict get $far_buffers [$best getName]]
-    }
-    $iterm connect $best
-    puts [format "USR cts: %-44s on %-36s %6.1f um away" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$best getName] [expr {$best_distance / double($dbu)}]]
+    set leaf_inst [[$best getFirstOutput] getInst]
+    set name "clknet_macro_$macro_buffers"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_buffer]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    lassign [$leaf_inst getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$leaf_inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $branch
+    $iterm connect $branch
+    incr macro_buffers
+    puts [format "USR cts: %-44s beside %-36s %6.1f um away" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$best getName] [expr {$best_distance / double($dbu)}]]
 }
-puts "USR cts: [dict size $far_buffers] buffers for macro pins far from their leaf"
+puts "USR cts: $macro_buffers macro clock buffers"
 
 # Build the scan enable and test mode trees
 # The scan enable reaches every scan flip-flop, and the test mode the test enable of every clock
