@@ -11,7 +11,9 @@ Views
 
 ``make views REV=base`` (or ``REV=fcs``) writes the hand-off views of one
 revision from its routed database: GDS, LEF abstract, Liberty timing views for
-the slow and fast corners, the netlist, SPEF for each corner and the SDC. Each
+the slow and fast corners, the netlist, SPEF for each corner and the constraints
+of each mode (``usr_func.sdc`` and ``usr_shift.sdc``, written as the block
+was timed, with the reference pins of the port budgets resolved). Each
 Liberty view is written in a session of its own with one corner loaded, from
 constraints without driving cells or output loads, so that the load you place
 on an output at the top is counted once. Both revisions share one outline, one

@@ -47,7 +47,8 @@ FLOW_CONSTRAINTS = $(FLOW_ROOT)/constraints/usr_func.sdc $(FLOW_ROOT)/flow/setup
 .NOTINTERMEDIATE: $(FLOW_BUILD)/%/synth.v $(FLOW_BUILD)/%/floorplan.odb $(FLOW_BUILD)/%/scan.odb \
 	$(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/global.odb $(FLOW_BUILD)/%/legal.odb $(FLOW_BUILD)/%/placed.odb \
 	$(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/global_routed.odb $(FLOW_BUILD)/%/skew_buffered.odb $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco_repaired.odb $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds \
-	$(FLOW_BUILD)/%/views/usr.lef $(FLOW_BUILD)/%/views/usr_slow.lib $(FLOW_BUILD)/%/views/usr_fast.lib
+	$(FLOW_BUILD)/%/views/usr.lef $(FLOW_BUILD)/%/views/usr_slow.lib $(FLOW_BUILD)/%/views/usr_fast.lib \
+	$(FLOW_BUILD)/%/views/usr_func.sdc $(FLOW_BUILD)/%/views/usr_shift.sdc
 
 # Synthesis
 $(FLOW_BUILD)/%/synth.v: $(USR_RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/usr_func.sdc
@@ -134,10 +135,20 @@ $(FLOW_VIEWS) &: $(FLOW_BUILD)/%/final.odb $(FLOW_ROOT)/flow/views.tcl $(FLOW_CO
 	$(call flow_view,$*,slow)
 	$(call flow_view,$*,fast)
 
-flow-views-%: $(FLOW_BUILD)/%/final.gds $(FLOW_VIEWS)
+# The constraints of each mode are written from a session of their own, since a second SDC read
+# into one session adds to the first.
+flow_view_sdc = $(call flow_env,$(1)) USR_VIEW_MODE=$(2) bash -o pipefail -c \
+	'openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/views_sdc.tcl 2>&1 | tee $(FLOW_BUILD)/$(1)/logs/views_$(2)_sdc.log'
+
+FLOW_VIEW_SDCS = $(FLOW_BUILD)/%/views/usr_func.sdc $(FLOW_BUILD)/%/views/usr_shift.sdc
+
+$(FLOW_VIEW_SDCS) &: $(FLOW_BUILD)/%/final.odb $(FLOW_ROOT)/flow/views_sdc.tcl $(FLOW_CONSTRAINTS) $(FLOW_ROOT)/constraints/usr_shift.sdc
+	$(call flow_view_sdc,$*,func)
+	$(call flow_view_sdc,$*,shift)
+
+flow-views-%: $(FLOW_BUILD)/%/final.gds $(FLOW_VIEWS) $(FLOW_VIEW_SDCS)
 	cp $(FLOW_BUILD)/$*/final.gds $(FLOW_BUILD)/$*/views/usr.gds
 	cp $(FLOW_BUILD)/$*/final.v $(FLOW_BUILD)/$*/views/usr.v
-	cp $(FLOW_BUILD)/$*/final.sdc $(FLOW_BUILD)/$*/views/usr.sdc
 	cp $(FLOW_BUILD)/$*/final_slow.spef $(FLOW_BUILD)/$*/views/usr_slow.spef
 	cp $(FLOW_BUILD)/$*/final_fast.spef $(FLOW_BUILD)/$*/views/usr_fast.spef
 	ls -l $(FLOW_BUILD)/$*/views
