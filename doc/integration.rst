@@ -50,11 +50,11 @@ Two limits of the Liberty views must be allowed for at the top:
 
 .. note::
 
-   No view of the current RTL has been delivered yet, because neither
-   revision of it has been taken through the final stage. Run ``pass6`` wrote
-   views of an older RTL. The read-back has so far run only on views written
-   from a global-routed database, to show that it compares every port and
-   fails on altered views. See the README for the state of the block.
+   The views of the base revision's routed database of the current RTL were
+   written and read back in run ``pass13-base``: every one of the 744
+   compared ports agreed within 5 ps at both corners (worst 2.7 ps at SS).
+   That database is not signed off, and the final revision of the current RTL
+   has no routed database yet. See the README for the state of the block.
 
 Outline and pins
 ----------------
@@ -485,14 +485,12 @@ Open items
 The block is not signed off. These items are open and bear on the views and
 the figures in this note:
 
-- Setup at SS misses by 255.0 ps (base) and 366.2 ps (final) on the routed
-  databases of run ``pass6``. The current RTL and flow reach -46.4 ps at the
-  end of global route (run ``pass9r-base``), and have not been routed in
-  detail, so the Liberty views of the current design are not yet written.
-- Hold misses by up to 1.6 ps (base) and 11.9 ps (final) in functional mode,
-  and by up to 3.6 ps and 13.9 ps in shift mode (run ``pass6``).
-- Data slew exceeds its limit at SS on 671 pins (base) and 84 pins (final) of
-  run ``pass6``, on buffered wide nets.
+- Setup at SS misses by 35.8 ps on the routed base of the current RTL (run
+  ``pass13-base``), on link inputs and one walker path. The final revision of
+  this RTL has not been routed.
+- Hold misses by up to 9.2 ps at FF in functional mode and 11.2 ps in shift
+  mode on the same database, at codeword counter registers inside the block.
+- Data slew exceeds its limit at SS on 26 pins of that database.
 - Clock slew at TT reaches 201.5 ps against 60 ps behind the codeword
   counters' clock gates, and 2 (base) and 4 (final) port registers lie over
   the skew limit in the sign-off of run ``pass6``.
@@ -501,8 +499,7 @@ the figures in this note:
   Clock tree above).
 - The ring reset synchronizer's removal check in shift mode and the
   functional output budget of ``scan_out[14]`` failed in run ``pass6``. Both
-  pass in the sign-off's slack check of run ``pass7-base``, which has not had
-  a full sign-off.
+  pass in the full sign-off of run ``pass13-base``.
 - The ECO stage has run to its end once, on the routed base of an earlier
   RTL (run ``pass12-eco``), and is not yet part of the flow that builds
   your views.

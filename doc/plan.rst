@@ -413,9 +413,11 @@ own tree below it. Gated nets whose loads span more than 30 um are split, so
 that each part has a buffer beside its loads. The ungated registers (12,751
 on ``core_clk`` in the base) hang on a register tree of nine levels below its
 root, which the builder delays by four buffers to match the levels of the
-gated branches. The 22 macro clock pins hang on the nearest leaf of the register tree, and a pin
-more than 20 um from it gets a buffer of its own beside the leaf. Clock wires
-use M4 to M7 with the default rule.
+gated branches. Each of the 22 macro clock pins gets a BUFx16f of its own
+beside the nearest leaf of the register tree, driven from that leaf's input,
+so that it is clocked at the leaf's level. A macro clock pin loads 25 fF
+against 0.4 fF for a flip-flop, and on a flip-flop leaf it slowed the leaf's
+edges to 190 ps at SS. Clock wires use M4 to M7 with the default rule.
 
 The tree is judged at the slow corner, on placement parasitics with clock wires
 estimated on M5.

@@ -107,3 +107,5 @@ pass11-rtl,2026-12-25,3082cfc,base,detailed placement,1.2,0.0,-11.7,,,24484,44.1
 pass12-eco,2026-12-25,5ab0c96 (RTL of a41de9c),base,ECO route,-62.5,-0.8,-18.8,0,0,,,ECO stage on pass11-base: repair of the end of pass11 (505 cells) then every signal wire removed and the block routed again from the repair's guides (6 iterations; 1 h 55 min at 10 threads; 27.6 GB); a first route over the old wires stopped at 4955819 markers; flow's timer on the extracted routes; worst path still the counter 2 ripple
 pass12-base,2026-12-25,0db2bf3 (RTL of 3082cfc),base,useful skew,-9.7,0.0,-34.8,0,,,,tree and global route of d5260e3 (the global route with one extra plain-buffer hold pass from a script edited while it ran); tree -33.6 ps; global route -32.7 ps hold +8.4 ps; skew stage 141 buffers delay 213 flip-flops; the second setup repair left hold -34.8 ps at link port registers (dl_data[91]); -14.7 ps and hold -5.3 ps before it
 pass12-fcs,2026-12-25,d5260e3 (RTL of 3082cfc),fcs,clock tree,-125.0,-0.3,-10.2,,,,,placed at -89.7 ps on one endpoint (link grant bank to the FCS group's read skip; 189086 cells; 28773 um2; 51.8%; SLVT 19.0%); tree stage without the plain-buffer pass; its last reports lost to a script edited while it ran
+pass13-base,2026-12-25,7437b0e (RTL of 3082cfc),base,detailed route,-35.8,-2.0,-9.2,0,0,,,skew stage of 7437b0e from the saved skew_buffered.odb of pass12-base (hold repaired after the last setup repair: 5 buffers; -16.1 ps and hold -5.3 ps on the global routes); detailed route 6 iterations in 1 h 51 min at 12 threads (27.5 GB); sign-off figures (flow's timer -35.7 ps and -1.9 ns); worst on link inputs carrying hold cells and on u_walker.g_cont[2] to pdu_rel[5]; hold at codeword counter count registers; 26 slew pins at SS; views read back within 5 ps
+pass13-fcs,2026-12-25,8da5b28 (RTL of 3082cfc),fcs,clock tree,-50.0,-0.2,-10.2,,,28774,51.8%,placed again from the global placement of pass12-fcs with the fractional drives barred after the VT swap (3039d1f): -25.2 ps on one endpoint (grant bank to the FCS group's read skip); tree with every macro clock pin on its own BUFx16f: 25 register clock pins over 60 ps at SS (worst 99.4 ps) against 68 (worst 192.4 ps) on the tree of 7437b0e; SLVT 19.3%

@@ -8,43 +8,38 @@ them to the packet buffer on a 256-bit AXI4-Stream. It is one flat ASAP7 block
 at 1.125 GHz with 18 SRAM macros, built in two revisions from one source tree:
 `base`, and `fcs`, which adds an Ethernet FCS check on every packet PDU.
 
-![Base revision of the RTL of a41de9c after the ECO stage's detailed route (run pass12-eco)](runs/pass12-base-eco-routed.png)
+![Base revision of the RTL of 3082cfc, routed in detail (run pass13-base)](runs/pass13-base-routed.png)
 
 **The block is not signed off.** The RTL of both revisions is complete and
 passes its testbench at one beat per cycle. Both revisions of an earlier RTL
 were routed, streamed to GDS and judged by the full `signoff run` (run
-`pass6`), where DRC, LVS, routing, IR drop, equivalence, crossings and the
-bench on the routed netlist pass and timing, slew and the clock checks stay
-open. Since then the flow has gained SLVT placement of failing paths, hold
+`pass6`). The flow has since gained SLVT placement of failing paths, hold
 repair that takes no path below zero setup slack, scan chains ordered by
-clock leaf, and a useful-skew stage after global route (runs `pass8` to
-`pass10`).
+clock leaf, a useful-skew stage after global route and an ECO stage (runs
+`pass8` to `pass12`), and the RTL has had two changes that shorten its two
+deepest paths (commits `e2659ca` and `3082cfc`).
 
-On that flow the base of the RTL of `a41de9c` was routed in detail without a
-violation and judged by the full `signoff run` with `--record` (run
-`pass11-base`), which was still in its routing check after 2 h 55 min and gave
-no verdict and no record row. Of its checks that ended, design, size, bench,
-structure, coverage, placement, equivalence, gate simulation, rtl, mutants,
-LVS, DRC, grid, power, crossings, macros, IR drop, parasitics and corners
-pass, and slack and electrical are open. Setup misses by 57.4 ps on 246 of
-67,415 endpoints (2.5 ns in all), nearly all on the codeword counters'
-increment, hold by 17.7 ps at FF at link port registers, and 21 pins are over
-the slew limit at SS. The ECO stage has now run to its end on that database
-(run `pass12-eco`): it repaired on the extracted routes and routed the block
-again in detail without a violation. On the flow's timer this took the total
-from -2.5 to -0.8 ns, but the worst path, the counters' increment, read
--62.5 ps after the new route, and hold -18.8 ps.
+The base of the current RTL (commit `3082cfc`) was routed in detail without a
+violation in run `pass13-base`, on the flow of commit `7437b0e`, streamed to
+GDS, given its hand-off views, which read back within 5 ps at both corners,
+and judged by the full `signoff run` with `--record`. On that run, design, size,
+bench, structure, coverage, equivalence, gate simulation, rtl, mutants,
+crossings, DRC, grid, LVS, placement, parasitics, corners and power pass. Setup
+misses by 35.8 ps at SS on 232 of 67,418 endpoints (2.0 ns in all), on link
+input paths that carry hold cells and on one walker path. Hold misses by
+9.2 ps at FF (30 endpoints) and by 11.2 ps in shift mode, on codeword counter
+sums, and 26 pins are over the slew limit at SS. These compare with -57.4 ps,
+-17.7 ps and 21 pins on the routed base of the old RTL (run `pass11-base`).
+The clock, routing, IR drop, macro and constraint checks and the
+record had not ended when these figures were written, so the run gave no
+verdict and wrote no row to `runs/signoff.csv`.
 
-Two RTL changes made after `pass11-base` was routed take the counters'
-increment and the final revision's worst path from 17 and 19 cells of logic to
-10 and 14. The base of that RTL (commit `3082cfc`) places at +1.2 ps and
-reaches -9.7 ps setup on its global routes after the useful-skew stage (run
-`pass12-base`, against -15.7 ps for the old RTL), but that stage's last setup
-repair left hold at -34.8 ps at link port registers. Its detailed route had
-not finished when these figures were written. The final revision of that RTL reads -125.0 ps after the clock tree
-on one path, from the link's grant bank into the FCS context group's read
-skip (run `pass12-fcs`). Every miss stands in `signoff/pending` with its
-figure.
+The final revision of the current RTL places at -25.2 ps, and reads -50.0 ps
+after the clock tree (run `pass13-fcs`), once the platform's fractional drives
+are barred again after the threshold voltage swap (commit `3039d1f`). It has
+not been routed in detail. Its tree stage now gives every macro clock pin a
+buffer of its own (commit `8da5b28`), which took the clock pins over 60 ps at
+SS from 68 to 25. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -102,7 +97,11 @@ repeats the final revision's skew stage on the flow of commit `faedbff`
 (`pass11-rtl`, `runs/pass11.rst`). Run `pass12` takes the ECO stage to its end on
 run `pass11-base` (`pass12-eco`) and takes the RTL of commit `3082cfc` through
 the tree, global route and skew stages (`pass12-base`) and the final revision
-through its tree (`pass12-fcs`, `runs/pass12.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
+through its tree (`pass12-fcs`, `runs/pass12.rst`). Run `pass13` routes
+that base in detail on the flow of commit `7437b0e`, writes and reads back
+its views and judges it by the full sign-off (`pass13-base`), and places the
+final revision again and takes it through its tree (`pass13-fcs`,
+`runs/pass13.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
 `runs/pass4.rst`).
 
 | Target | Requirement | Result | Run |
@@ -112,8 +111,8 @@ through its tree (`pass12-fcs`, `runs/pass12.rst`). Runs `pass3` and `pass4` are
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 18 of 20, final 30 of 30 and 18 of 20 (RTL of `3082cfc`); the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | base 98.0% and 98.0%, final 99.0% and 99.2% (RTL of `3082cfc`) | `signoff run --only coverage` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base of the RTL of `a41de9c` with useful skew: -57.4 ps, 246 endpoints, -2.5 ns (sign-off; -15.7 ps on the global routes); after the ECO stage's repair and new route -62.5 ps, -0.8 ns (flow's timer); final revision of that RTL -28.5 ps on the global routes; base of the RTL of `3082cfc` placed at +1.2 ps and -9.7 ps on the global routes after the skew stage, its final revision -125.0 ps after the tree; earlier: routed base -255.0 ps and final -366.2 ps (sign-off of the RTL of `2c41ef6`) | `pass11`, `pass12`, `pass6` |
-| Hold | 8 ps uncertainty | routed base: -17.7 ps at FF in mission mode (80 endpoints) and -19.7 ps in shift mode, at link port registers (`dl_data[118]`) (sign-off); -18.8 ps after the ECO stage (flow's timer); base of the RTL of `3082cfc` -34.8 ps at link port registers on the global routes after the skew stage's last setup repair | `pass11`, `pass12` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | routed base of the RTL of `3082cfc`: -35.8 ps, 232 endpoints, -2.0 ns (sign-off; -16.1 ps on the global routes after the skew stage), worst on link inputs that carry hold cells and on one walker path; its final revision -25.2 ps placed and -50.0 ps after the tree; routed base of the RTL of `a41de9c`: -57.4 ps, 246 endpoints (sign-off), -62.5 ps after the ECO stage (flow's timer); earlier: routed base -255.0 ps and final -366.2 ps (sign-off of the RTL of `2c41ef6`) | `pass13`, `pass11`, `pass12`, `pass6` |
+| Hold | 8 ps uncertainty | routed base of the RTL of `3082cfc`: -9.2 ps at FF in mission mode (30 endpoints) and -11.2 ps in shift mode (48), at a codeword counter's count register (`u_regs.g_cw[85].count[11]`) (sign-off); routed base of the RTL of `a41de9c`: -17.7 ps and -19.7 ps at link port registers (sign-off) | `pass13`, `pass11` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
 | Port register skew | 5% of the period (44.4 ps) | sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`); the project's script read at most 34.9 ps (base) and 25.4 ps (final), but through a recipe fault (fixed in commit `757150a`) it read the clock tree stage's database, not the routed one | `pass6` |
 | Utilization | 52% final, about 48% base | final 52.0%, base 44.2% (open) | `pass8` |
@@ -122,17 +121,17 @@ through its tree (`pass12-fcs`, `runs/pass12.rst`). Runs `pass3` and `pass4` are
 | SLVT | at most 25% of cells | placed base 19.0% and final 19.2%, base 17.5% after the clock tree stage | `pass8` |
 | Size | about 50,000 instances (the requirements' estimate); corrected to 160,000 synthesized cells for the final revision, buffers and ties aside, with the lock's ceiling of 320,000 (sign-off bar 1.5 times that) | the sign-off's size check counts 128,754 (base) and 156,768 (final) synthesized cells, buffers and ties aside, and passes both; placed: base 160,276, final 190,414 cells | `pass8` |
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the placed netlist of both revisions | `make scan-sim` |
-| Routing | M2 to M7, no overflow | detailed routing without a violation: base of the RTL of `a41de9c` after 6 iterations (2 h 16 min at 10 threads, 26.9 GB peak), and again after the ECO stage's repair in 6 iterations (1 h 55 min, 27.6 GB); earlier base after 8 iterations and final after 9 | `pass11-base`, `pass12-eco`, `pass6` |
-| Sign-off run, base | `signoff run` in full | pass: size, design, bench, structure, coverage, equiv, placement, rtl, gatesim, crossings, mutants, grid, drc, lvs, routing, parasitics, corners, macros, power, sdc, constrained, exceptions, goals, ir; open: slack, electrical, clocks; fail: record (no `runs/signoff.csv` row for the base) | `pass6-base` |
+| Routing | M2 to M7, no overflow | detailed routing without a violation: base of the RTL of `3082cfc` after 6 iterations (1 h 51 min at 12 threads, 27.5 GB peak); base of the RTL of `a41de9c` after 6 iterations, and again after the ECO stage's repair; earlier base after 8 iterations and final after 9 | `pass13-base`, `pass11-base`, `pass12-eco`, `pass6` |
+| Sign-off run, base | `signoff run` in full, with `--record` | routed base of the RTL of `3082cfc`: pass: size, design, bench, structure, coverage, equiv, gatesim, mutants, rtl, crossings, drc, grid, lvs, placement, parasitics, corners, power; open: slack, electrical; N/A: antenna (the kit has no antenna rules), lock (the run was made from a build worktree without the locked copies; `signoff lock` passes on the project); not ended when these figures were written: routing, ir, macros, clocks, sdc, constrained, exceptions, goals, record; earlier (RTL of `2c41ef6`) routing, ir, macros, sdc, constrained, exceptions and goals passed and clocks was open | `pass13-base`, `pass6-base` |
 | Sign-off run, final | `signoff run` in full, with `--record` | pass: design, bench, coverage, equiv, gatesim, grid, mutants, crossings, drc, placement, parasitics, corners, power, exceptions, constrained, sdc, macros, goals, and every item of rtl, lvs, ir and routing; open: slack, electrical, clocks; fail: size, and structure on the base's constant-output entry (moved by commit `62651c2`, after which `--only structure` passes) | `pass6-fcs` |
 | Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass6-base` |
-| Slew | Liberty and SDC limits | routed base of the RTL of `a41de9c`: 21 pins over at SS, 20 at TT and 36 at FF, worst 0.381 ns at SS against 0.32 ns (sign-off); earlier 671 pins at SS (run `pass6-base`) before the 30% slew margin at global route | `pass11-base`, `pass6` |
-| Clock slew | 60 ps at TT | 1,058 clock pins over (base, up to 201.5 ps) and 1,216 (final, 188.7 ps), behind the codeword counters' clock gates; with the tree stage's split of long gated nets, 142 clock pins over 60 ps at the slow corner on the routed base against 1,563 in run `pass6-base` (flow's timer; not yet signed off) | `pass6`, `pass7-base` |
+| Slew | Liberty and SDC limits | routed base of the RTL of `3082cfc`: 26 pins over at SS, 25 at TT and 31 at FF, worst 0.364 ns at SS against 0.32 ns (sign-off); base of the RTL of `a41de9c`: 21 pins at SS | `pass13-base`, `pass11-base` |
+| Clock slew | 60 ps at TT | final revision of the RTL of `3082cfc` after its tree: 25 register clock pins over 60 ps at SS (worst 99.4 ps), against 68 (worst 192.4 ps) before every macro clock pin got a buffer of its own (flow's timer); not yet judged at TT on a routed database of this RTL; earlier 1,058 clock pins over at TT (base, up to 201.5 ps, sign-off) | `pass13`, `pass6` |
 | DRC | no rule beyond a stock block's | every judged rule passes on both routed revisions (159 of 792 windows) | `pass6` |
 | Power | sign-off on the workload | passes (an estimate: the macros count only their Liberty and stated power) | `pass6-base` |
 | Static IR drop | 3% per rail | base 1.12% VDD and 1.31% VSS, final 1.05% and 1.34%, on the grid of commit `d7cd0f0` (estimate: the macros count only their Liberty power) | `pass6` |
 | LVS | sign-off | passes on both routed revisions (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `pass6` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for both routed revisions by `make views`, one Liberty model per corner, each from a session of its own; since commit `690e7b1` `make views` reads the LEF and Liberty back in a top that places the block as a macro and compares every port within 5 ps (`make flow-views-readback-test` shows it failing on a raised arc, a removed pin and a missing view); not yet run on a routed database of the current RTL | `pass6` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the routed base of the RTL of `3082cfc` by `make views`, one Liberty model per corner, each from a session of its own, and read back in a top that places the block as a macro: all 744 compared ports within 5 ps at both corners (worst 2.7 ps at SS); since commit `65b9e5e` the SDC of both modes; not yet written for the final revision of this RTL; `make flow-views-readback-test` shows the read-back failing on a raised arc, a removed pin and a missing view | `pass13-base` |
 
 ## What is closed and what is open
 
@@ -150,11 +149,10 @@ Closed:
   `signoff run`: DRC, LVS, routing, IR drop (at most 1.34%), the rtl check,
   equivalence, crossings and the bench on the routed netlist pass on both
   (`runs/pass6.rst`).
-- The base of the RTL of commit `a41de9c`, with the useful-skew stage, routed
-  in detail without a violation (run `pass11-base`, `runs/pass11.rst`). Its
-  full `signoff run` passed every check that ended except slack and
-  electrical, and had not ended its routing check when these figures were
-  written.
+- The base of the RTL of commit `3082cfc` routed in detail without a
+  violation, streamed to GDS and given hand-off views that read back within
+  5 ps at both corners (run `pass13-base`, `runs/pass13.rst`). Of its full
+  `signoff run`, every check that ended passed except slack and electrical.
 - The placed setup target of -44 ps: -22.5 ps on the base and -10.1 ps on the
   final revision, with the cells of failing paths in SLVT (run `pass8`).
 - `make signoff` runs every step, whatever fails, and exits non-zero unless
@@ -165,44 +163,43 @@ Closed:
   both revisions, at 128,754 and 156,768 of 320,000 cells.
 
 Open (also in `signoff/pending`):
-- Setup timing: the routed base of run `pass11-base` misses by 57.4 ps on 246
-  endpoints (2.5 ns in all), nearly all on the codeword counters' +1, which
-  synthesis had built as an OR ripple, and by 62.5 ps after the ECO stage
-  (run `pass12-eco`). The RTL of `3082cfc` builds the +1 from groups of four
-  bits and shortens the final revision's grant flow to read skip path. Its
-  base reads -9.7 ps on the global routes after the skew stage (run
-  `pass12-base`) and has no routed figure yet. Its final revision reads
-  -125.0 ps after the tree on that same grant flow to read skip path (run
-  `pass12-fcs`). The final revision of `a41de9c` reads -28.5 ps on its global
-  routes (run `pass11-fcs`). The history of this item,
-  from -255.0 ps and -366.2 ps in run `pass6`, is in the records of runs
-  `pass7` to `pass11`.
+- Setup timing: the routed base of the RTL of `3082cfc` misses by 35.8 ps
+  at SS on 232 endpoints, 2.0 ns in all (run `pass13-base`, sign-off). The
+  worst paths are link inputs to their port registers, which carry a hold
+  cell (HB4xp67, 127.8 ps at SS) and two hold buffers. Their input delay
+  counts from the block's mean clock arrival at the late derate, and the port
+  register's clock at the early one, with no reconvergence credit between
+  them, so the window between setup at SS and hold at FF is about 60 ps
+  narrower than the budget. A walker path (continuation flag to relative
+  pointer, 19 cells and 7 placement buffers) misses by as much. The final
+  revision of this RTL reads -50.0 ps after its tree and has not been routed
+  (run `pass13-fcs`). The history of this item, from -255.0 ps and -366.2 ps
+  in run `pass6`, is in the records of runs `pass7` to `pass13`.
 - Clock tree: the specification's targets of 450 ps insertion delay and
   15 ps between a clock gate's registers and the ungated mean at SS are not
   met (594 ps, and -50 to +90 ps by gate, run `pass8-base`). A balance of the
   gates at SS did not reduce the hold misses and cost setup, and was left out
   (`runs/pass9.rst`).
-- Hold: the routed base misses by 17.7 ps at FF in mission mode and 19.7 ps
-  in shift mode, at link port registers, and by 18.8 ps after the ECO stage.
-  On the restructured base's tree the repair left the same registers, because
-  once the delay cells are freed it offers only them, and their slow-corner
-  delay does not fit those paths' setup slack. Since commit `0db2bf3` each
-  hold repair is followed by a pass with plain buffers, which repaired all 195
-  misses when tried on that tree (run `pass12-base`). On that run's global
-  routes the skew stage's last setup repair then took hold at the same
-  registers from -5.3 to -34.8 ps. A hold repair after it, tried on the
-  saved database, brought hold back to -5.2 ps at 0.3 ps of setup, but is not
-  yet in the stage.
-- Slew: 21 pins over the 0.32 ns limit at SS on the routed base (worst
-  0.381 ns), 36 at FF.
-- Clocks: clock slew up to 201.5 ps against 60 ps at TT behind the codeword
-  counters' clock gates, and 2 (base) and 4 (final) port registers over the
-  skew limit. The tree stage splits long gated clock nets since commit
-  `c6f6e63`: the routed base of run `pass7-base` has 142 clock pins over
-  60 ps at the slow corner (1,563 in run `pass6-base`), not yet judged at TT
-  by the sign-off. In run `pass7-base` the split also loaded the
-  staging defer tree's first buffer, which clocked its flip-flops 118 ps late
-  at the fast corner; a better rule is still to be found (`runs/pass7.rst`).
+- Hold: the routed base of the RTL of `3082cfc` misses by 9.2 ps at FF in
+  mission mode on 30 endpoints and by 11.2 ps in shift mode on 48, at
+  codeword counter count registers fed from their sums, and by 1.0 ps at TT in
+  shift mode on 2 (run `pass13-base`). The skew stage now repairs hold after
+  its last setup repair (commit `7437b0e`), which took that stage's hold from
+  -34.8 to -5.3 ps at the link port registers, and the port registers no
+  longer lead the hold misses. The ECO stage, which repairs on the extracted
+  routes, has not been run on this database.
+- Slew: 26 pins over the 0.32 ns limit at SS on the routed base (worst
+  0.364 ns), 31 at FF (run `pass13-base`).
+- Clocks: the tree stage hung macro clock pins (25 fF each, against 0.4 fF
+  for a flip-flop) on register leaves, and a leaf with two output FIFO
+  register files reached 190.7 ps of slew at SS (run `pass13-fcs`). Since
+  commit `8da5b28` every macro clock pin has a BUFx16f of its own, which took
+  the final revision's tree from 68 clock pins over 60 ps at SS (worst
+  192.4 ps) to 25 (worst 99.4 ps), on the gated trees of two link entries and
+  the farthest SRAM. The routed base of run `pass13-base` was built before
+  this change. The sign-off judges clock slew at TT and port register skew
+  against 44.4 ps; their last full verdict is that of run `pass6` (1,058 and
+  1,216 clock pins over, 2 and 4 port registers over).
 - Shift mode and scan: in run `pass6` the ring reset synchronizer's removal
   check misses by up to 19.4 ps, and `scan_out[14]` misses its mission-mode
   output budget by up to 122.7 ps. With the resets timed as in mission mode
@@ -210,21 +207,21 @@ Open (also in `signoff/pending`):
   `0690b0e`), both pass in the sign-off's slack check of run `pass7-base`.
 - The ECO stage (`flow/eco.tcl`, then `flow/eco_route.tcl` for its detailed
   route) has run to its end once, on the routed base of the old RTL (run
-  `pass12-eco`): the new route has no violation, and the sign-off's
-  equivalence and placement checks pass on it (its DRC, LVS and timing checks were stopped for memory). It took TNS from -2.5 to
+  `pass12-eco`): the new route has no violation. It took TNS from -2.5 to
   -0.8 ns but the worst path from -57.4 to -62.5 ps, because the block is
   routed again in full and the repair's estimate holds only for unchanged
-  wires. Its routing session alone took 2 h 12 min. The flow leaves it out
-  unless `USR_ECO=1` is given, until it has improved a routed database of the
-  current RTL.
+  wires. It takes about 3 hours (repair 40 min, route 2 h 12 min), and has not
+  been run on the routed base of the current RTL. The flow leaves it out
+  unless `USR_ECO=1` is given.
 - The record check: `runs/signoff.csv` holds the final revision's figures of
-  run `pass6-fcs`; the base's row is still missing, since the full run of
-  `pass11-base` had not ended.
-- The release: no view of a routed database of the RTL of `3082cfc` exists,
-  `make signoff` has not been run from a clean checkout, and 1.0 is not
-  released or tagged. A clean `make signoff` runs both revisions from
-  synthesis to sign-off, about 10 hours each on this machine, so it does not
-  fit in one working session.
+  run `pass6-fcs`. The full runs with `--record` on the routed bases of runs
+  `pass11-base` and `pass13-base` had not ended their routing checks, which
+  check the die in strips one job at a time, when their figures were written.
+- The release: the final revision of the RTL of `3082cfc` has no routed
+  database and no views, `make signoff` has not been run from a clean
+  checkout, and 1.0 is not released or tagged. A clean `make signoff` runs
+  both revisions from synthesis to sign-off, about 10 hours each on this
+  machine, so it does not fit in one working session.
 - Size: the final revision is 18% larger than the base in placed cell area
   (run `pass8`) rather than the planned 8%, so the base places at 44.2% in
   the shared outline against the planned 48% (pending row
@@ -272,4 +269,4 @@ needs Debian's `rumur`.
 | `make flow-views-readback-test` | the read-back on altered copies of the base revision's slow views (outside CI) |
 | `make signoff` | both revisions to GDS and views, the outline check on the routed databases, each revision's own checks (targets, port register skew, scan shift, four-state) and `signoff run` on each; every step runs, and the target exits non-zero if any step fails or any revision's verdict is not SIGNOFF PASS |
 
-`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `f087708` with an empty HOME it passed in 70 minutes (4,174 s) beside a 10-thread detailed route and a 6-thread flow run. Run record `ci-time` gives the steps that took this time and the changes that followed. From a clean clone of commit `eb8b892` it passed in 23 minutes (1,357 s) beside a 10-thread detailed route and a 4-thread flow run, and of commit `9f22718`, which has every code change behind the README's figures, in 19 minutes (1,145 s) beside the sign-off run. Commit `8599266`, which has the hold repair and ECO route changes of run `pass12`, passed in 56 minutes (3,369 s), run at a lower priority beside a 12-thread detailed route and a 3-thread global route. The commits after it change documents, records and the placement stage, which CI does not run. A run of commit `ff4294b` failed once in the sign-off command's mutant runner, which could not start a bench script (`Text file busy`); the same commands passed before and after it.
+`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `f087708` with an empty HOME it passed in 70 minutes (4,174 s) beside a 10-thread detailed route and a 6-thread flow run. Run record `ci-time` gives the steps that took this time and the changes that followed. From a clean clone of commit `eb8b892` it passed in 23 minutes (1,357 s) beside a 10-thread detailed route and a 4-thread flow run, and of commit `9f22718`, which has every code change behind the README's figures, in 19 minutes (1,145 s) beside the sign-off run. Commit `8599266`, which has the hold repair and ECO route changes of run `pass12`, passed in 56 minutes (3,369 s), run at a lower priority beside a 12-thread detailed route and a 3-thread global route. Commit `7437b0e`, which adds the skew stage's hold repair, passed in 21 minutes (1,238 s) at a lower priority beside a 12-thread detailed route and a 4-thread tree stage. Commit `65b9e5e`, which adds the macro clock buffers and the views of both modes' constraints, passed in 21 minutes (1,250 s) at a lower priority beside the sign-off run and a 3-thread global route. The commits after it change documents and records. A run of commit `ff4294b` failed once in the sign-off command's mutant runner, which could not start a bench script (`Text file busy`); the same commands passed before and after it.
