@@ -147,8 +147,13 @@ SLVT 19.0%). The tree stage of ``8da5b28`` then ran at 3 threads:
    USR skew: 0 interface corners over the limit
 
 The count and worst slew are those of the trial on the saved tree. The global
-route stage started from this tree and was still running when this record was
-written.
+route stage started from this tree at 3 threads and had reached its setup
+repair when this record was written:
+
+.. code-block:: text
+
+   USR route: global route   setup WNS -86.2 ps, TNS -4.1 ns, hold WNS -52.5 ps
+   USR route: setup repaired setup WNS -40.1 ps, TNS -0.4 ns, hold WNS -48.6 ps
 
 Detailed route of the base
 --------------------------
@@ -266,6 +271,7 @@ written:
    fail hold/shift/FF: -0.011196 ns (at least 0), u_regs.cw_sum_3[11]$_SDFF_PP0_/QN to u_regs.g_cw[85].count[11]$_DFF_P_/D; 48 of 67418 endpoints miss, by 0.1742 ns in all
    PASS  corners      11 of 11 items passed, 4764 s
    PASS  power        4 of 4 items passed, 5662 s
+   PASS  macros       15 of 15 items passed, 8764 s
 
 The lock check read N/A because the run was made from a build worktree
 without the locked copies beside it. ``signoff lock`` passes on the project.
@@ -276,9 +282,9 @@ run pass6, pass. The mutant survivors are those of the bench runs of the same
 RTL (one of 30, two of 20 in control logic).
 
 The routing check reads the die in strips, one job at a time, and each strip
-waited for a free job while the timing checks ran. At 13:22 it had checked
-three of them, and the clock, IR drop, macro and constraint checks and the
-record had not ended, so no row was written to ``runs/signoff.csv``.
+waited for a free job while the timing checks ran. At 14:00 it had checked
+four of them, and the clock, IR drop and constraint checks and the record
+had not ended, so no row was written to ``runs/signoff.csv``.
 
 Not run
 -------

@@ -24,14 +24,14 @@ violation in run `pass13-base`, on the flow of commit `7437b0e`, streamed to
 GDS, given its hand-off views, which read back within 5 ps at both corners,
 and judged by the full `signoff run` with `--record`. On that run, design, size,
 bench, structure, coverage, equivalence, gate simulation, rtl, mutants,
-crossings, DRC, grid, LVS, placement, parasitics, corners and power pass. Setup
+crossings, DRC, grid, LVS, placement, macros, parasitics, corners and power pass. Setup
 misses by 35.8 ps at SS on 232 of 67,418 endpoints (2.0 ns in all), on link
 input paths that carry hold cells and on one walker path. Hold misses by
 9.2 ps at FF (30 endpoints) and by 11.2 ps in shift mode, on codeword counter
 sums, and 26 pins are over the slew limit at SS. These compare with -57.4 ps,
 -17.7 ps and 21 pins on the routed base of the old RTL (run `pass11-base`).
-The clock, routing, IR drop, macro and constraint checks and the
-record had not ended when these figures were written, so the run gave no
+The clock, routing, IR drop and constraint checks and the record had not
+ended when these figures were written, so the run gave no
 verdict and wrote no row to `runs/signoff.csv`.
 
 The final revision of the current RTL places at -25.2 ps, and reads -50.0 ps
@@ -122,7 +122,7 @@ final revision again and takes it through its tree (`pass13-fcs`,
 | Size | about 50,000 instances (the requirements' estimate); corrected to 160,000 synthesized cells for the final revision, buffers and ties aside, with the lock's ceiling of 320,000 (sign-off bar 1.5 times that) | the sign-off's size check counts 128,754 (base) and 156,768 (final) synthesized cells, buffers and ties aside, and passes both; placed: base 160,276, final 190,414 cells | `pass8` |
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the placed netlist of both revisions | `make scan-sim` |
 | Routing | M2 to M7, no overflow | detailed routing without a violation: base of the RTL of `3082cfc` after 6 iterations (1 h 51 min at 12 threads, 27.5 GB peak); base of the RTL of `a41de9c` after 6 iterations, and again after the ECO stage's repair; earlier base after 8 iterations and final after 9 | `pass13-base`, `pass11-base`, `pass12-eco`, `pass6` |
-| Sign-off run, base | `signoff run` in full, with `--record` | routed base of the RTL of `3082cfc`: pass: size, design, bench, structure, coverage, equiv, gatesim, mutants, rtl, crossings, drc, grid, lvs, placement, parasitics, corners, power; open: slack, electrical; N/A: antenna (the kit has no antenna rules), lock (the run was made from a build worktree without the locked copies; `signoff lock` passes on the project); not ended when these figures were written: routing, ir, macros, clocks, sdc, constrained, exceptions, goals, record; earlier (RTL of `2c41ef6`) routing, ir, macros, sdc, constrained, exceptions and goals passed and clocks was open | `pass13-base`, `pass6-base` |
+| Sign-off run, base | `signoff run` in full, with `--record` | routed base of the RTL of `3082cfc`: pass: size, design, bench, structure, coverage, equiv, gatesim, mutants, rtl, crossings, drc, grid, lvs, placement, parasitics, corners, power, macros; open: slack, electrical; N/A: antenna (the kit has no antenna rules), lock (the run was made from a build worktree without the locked copies; `signoff lock` passes on the project); not ended when these figures were written: routing, ir, clocks, sdc, constrained, exceptions, goals, record; earlier (RTL of `2c41ef6`) routing, ir, macros, sdc, constrained, exceptions and goals passed and clocks was open | `pass13-base`, `pass6-base` |
 | Sign-off run, final | `signoff run` in full, with `--record` | pass: design, bench, coverage, equiv, gatesim, grid, mutants, crossings, drc, placement, parasitics, corners, power, exceptions, constrained, sdc, macros, goals, and every item of rtl, lvs, ir and routing; open: slack, electrical, clocks; fail: size, and structure on the base's constant-output entry (moved by commit `62651c2`, after which `--only structure` passes) | `pass6-fcs` |
 | Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass6-base` |
 | Slew | Liberty and SDC limits | routed base of the RTL of `3082cfc`: 26 pins over at SS, 25 at TT and 31 at FF, worst 0.364 ns at SS against 0.32 ns (sign-off); base of the RTL of `a41de9c`: 21 pins at SS | `pass13-base`, `pass11-base` |
