@@ -179,13 +179,18 @@ set limits [read [open $root/signoff/usr.limits.toml]]
 regexp {MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> flow_top
 regexp {top_layer\s*=\s*"(\S+)"} $limits -> locked_top
 verdict [expr {$flow_top eq $locked_top}] "routing top layer $flow_top (locked $locked_top)"
+# Walk each signal wire with the decoder, which gives the layer of every path, segment and via.
+set top_level [[[ord::get_db_tech] findLayer $locked_top] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 set high 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $locked_top] getRoutingLevel]} {
+    $decoder begin $wire
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             incr high
         }
     }
