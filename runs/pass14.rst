@@ -162,11 +162,158 @@ The final revision passes the same three (structure in 55 s, crossings in
 181 s, rtl with 79 of 113,136 compare points on random cycles, most of them
 in the FCS unit).
 
-Not run
--------
+Useful skew on the final revision
+---------------------------------
 
-- The detailed route of both revisions, and everything after it: the final
-  stage, GDS, views, the sign-off and the SLVT share of a routed database.
-  The base's skew stage ended at 02:49, and a detailed route takes about two
-  hours at 12 threads, which did not fit before this record was written.
-- The final revision's skew stage had started and not ended.
+The final revision's skew stage delays 142 flip-flops with 100 buffers. Its
+second hold repair costs setup 7.5 ps, and it ends at -16.0 ps with hold
+met on the global routes:
+
+.. code-block:: text
+
+   USR skew: global route     setup WNS -32.8 ps, TNS -1.4 ns, hold WNS -47.8 ps
+   USR skew: 100 buffers delay 142 flip-flops
+   USR skew: setup repaired   setup WNS -8.5 ps, TNS -0.1 ns, hold WNS -51.0 ps
+   USR skew: setup repaired again setup WNS -8.5 ps, TNS -0.1 ns, hold WNS -20.2 ps
+   USR skew: hold repaired    setup WNS -16.0 ps, TNS -0.1 ns, hold WNS 5.2 ps
+
+Its worst endpoints are link inputs into their port registers
+(``dl_data[111]`` to ``u_link_rx.link_data[111]``), whose paths carry a
+112 ps HB4 delay cell for hold.
+
+Detailed route
+--------------
+
+Both revisions routed without a marker, the base in 50 min and the final
+revision in 60 min at 11 threads (peaks of 27.2 and 28.0 GB):
+
+.. code-block:: text
+
+   base  [INFO DRT-0199]   Number of violations = 75129 ... 15394 ... 12657 ... 557 ... 25 ... 6 ... 2 ... 2 ... 0
+   fcs   [INFO DRT-0199]   Number of violations = 82575 ... 17207 ... 13913 ... 624 ... 19 ... 4 ... 3 ... 3 ... 0
+   USR route: 0 antenna violations after detailed route
+   USR route: 0 router markers left
+
+The final stage extracts the routes and times them at both corners:
+
+.. code-block:: text
+
+   base  USR final: slow corner setup WNS -38.5 ps, hold WNS -0.1 ps
+   base  USR final: fast corner setup WNS 132.0 ps, hold WNS -5.7 ps
+   base  USR final: setup TNS -1.1 ns
+   fcs   USR final: slow corner setup WNS -70.2 ps, hold WNS -1.3 ps
+   fcs   USR final: fast corner setup WNS 134.5 ps, hold WNS -13.9 ps
+   fcs   USR final: setup TNS -2.3 ns
+
+Setup lost 36 ps on the base and 54 ps on the final revision between the
+global routes and the extracted detailed routes. On the base, the worst path
+runs from the west context group's read flow register into its north write
+data (``u_ctx.u_group_w.read_flow[0]`` to ``ram_wdata_north[72]``). The
+select that it drives reaches the write data of both banks through a
+BUFx10 at 132 ps and an OA222 at 188 ps, a long net whose detailed route is
+longer than its global route. On the final revision the worst path runs
+from the packer's open flag (``u_packer.d_open``) into its write-back data,
+through single-drive AOI21, AO32 and OR5 cells of 76 to 120 ps each, and its
+capture clock arrives 92 ps before its launch clock. Hold misses at the fast
+corner are on the codeword counters' sums into the counters
+(``u_regs.cw_sum_3`` to ``u_regs.g_cw[*].count``).
+
+The routed layout of the base is in ``runs/pass14-base-routed.png``.
+
+Target and own checks of the routed databases
+---------------------------------------------
+
+The target check now judges ``final.odb``. Its routing-layer step called a
+method that the database's wire does not have, and stopped on the first
+routed database it was given. Commit ``0a879ab`` reads the wires with the
+wire decoder; a copy with the locked top layer set to M6 reports 16,934
+shapes above it and exits 1. Run on the two final databases:
+
+.. code-block:: text
+
+   base  USR check: pass  utilization 49.8% (limit 52%, base target 48%)
+   base  USR check: pass  SLVT 19.4% of 172852 cells (limit 25%)
+   fcs   USR check: MISS  utilization 57.2% (limit 52%, base target 48%)
+   fcs   USR check: pass  SLVT 19.0% of 200475 cells (limit 25%)
+
+Every other target passes on both (core, macros, keep-outs, 750 pins on
+their edges, routing layers, 390 and 388 clock gates on ``scan_mode``, every
+scan cell in a chain). The SLVT share stays under 20% after routing. The
+final revision's cell area grew from 51.8% at placement to 57.2% in the
+routed database, through the clock tree, the hold cells and the repairs, so
+it misses the 52% at which the outline was set. The base grew from 44.2% to
+49.8%.
+
+The outline check on the two final databases passes (every pin and macro of
+the final revision at the base's place). The scan shift simulation passes on
+both routed netlists (16 chains), as does the four-state check of both
+revisions. The port register skew at the end of the final stage is within
+44.4 ps on every interface and corner (base link -13.1 and stream 24.3 ps
+at SS, final revision link 14.7 and stream -24.5 ps).
+
+Sign-off of the routed base
+---------------------------
+
+``signoff run signoff/usr.toml -D rev=base -j 4 --record`` ran on the final
+stage's database from 04:41 to 07:26, beside the final revision's detailed
+route and sign-off:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  structure    7 of 7 items passed, 99 s
+   PASS  placement    4 of 4 items passed, 183 s
+   PASS  bench        16 of 16 items passed, 262 s
+   PASS  equiv        6 of 6 items passed, 262 s
+   PASS  coverage     3 of 3 items passed, 436 s
+   PASS  crossings    8 of 8 items passed, 737 s
+   PASS  lvs          7 of 7 items passed, 1530 s
+   PASS  rtl          7 of 7 items passed, 1613 s
+   PASS  gatesim      24 of 24 items passed, 1922 s
+   PASS  grid         7 of 7 items passed, 2101 s
+   PASS  drc          3 of 3 items passed, 3769 s
+   PASS  macros       15 of 15 items passed, 3928 s
+   PASS  power        4 of 4 items passed, 3929 s
+   PASS  mutants      2 of 2 items passed, 3950 s
+   OPEN  electrical   7 of 13 items passed, 4968 s
+   FAIL  slack        37 of 43 items passed, 4993 s
+   FAIL  clocks       13 of 17 items passed, 8871 s
+   PASS  ir           2 of 2 items passed, 9450 s
+   PASS  routing      5 of 5 items passed, 9902 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF FAIL usr-base (not signed off): 24 passed; failed: slack, clocks; open: electrical, goals
+
+The failures are items that were not yet listed and rows that no longer
+had a miss under them:
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.000135 ns, u_regs.g_cw[4].count[23]$_DFF_P_/QN to u_regs.g_cw[20].count[24]$_DFF_P_/SI; 1 of 67453 endpoints
+   fail hold/shift/SS: -0.002135 ns, the same path
+   fail pending/hold/shift/TT: nothing fails under the pending row usr-base:slack:hold/shift/TT: remove the row
+   fail setup/func/SS: -0.038535 ns, u_ctx.u_group_w.read_flow[0]$_DFF_P_/QN to u_ctx.u_group_w.ram_wdata_north[72]$_DFF_P_/D; 146 of 67454 endpoints miss, by 1.118 ns in all
+   fail hold/func/FF: -0.005713 ns, u_regs.cw_sum_3[2]$_SDFF_PP0_/QN to u_regs.g_cw[59].count[2]$_DFF_P_/D; 14 of 67453 endpoints
+   fail hold/shift/FF: -0.007713 ns, the same path; 64 of 67453 endpoints
+   fail port_skew/func/SS/core_clk: 0.050061 ns (at most 0.044444), u_regs.g_cw[70].count[28]$_DFF_P_/CLK at 0.6695, mean 0.6195; 1 of 643 port registers over
+   fail port_skew/func/TT/core_clk: 0.055505 ns, u_regs.g_cw[4].count[21]$_DFF_P_/CLK at 0.5227, mean 0.4672; 2 of 643
+   fail port_skew/func/FF/core_clk: 0.064259 ns, the same register; 2 of 643
+   fail pending/slew/func/TT: nothing fails under the pending row usr:clocks:slew/func/TT: remove the row
+   fail slew/func/SS: 14 pins over; worst clkbuf_1_0_0_u_regs.g_cw[4].gated_clk_split_1/A 0.3565 ns (at most 0.32)
+
+The two port registers over the skew limit are codeword counter bits
+behind their clock gates, at the head of scan chain 4
+(``scan_in[4]`` to ``u_regs.g_cw[70].count[28]/SI``) and the end of chain 0
+(``u_regs.g_cw[4].count[21]/QN`` to ``scan_out[0]``). The sign-off takes the
+scan ports as ports in mission mode, and the project's port register skew
+script, which takes only registers wired straight to a port, does not see
+them. The clock slew at TT, which failed in run pass6 with 1,058 pins over,
+passes. IR drop is 1.26% on VDD and 1.38% on VSS, and power 183.7 mW (both
+estimates, since the macros count only their Liberty power).
+``signoff/pending`` now lists every miss of this run, and the
+``runs/signoff.csv`` rows of the base are this run's.
+
+The base's hand-off views were written from this database by ``make views
+REV=base``. The read-back compares 744 ports at each corner, and the worst
+difference is -1.02 ps at the slow corner (``dl_credit``) and -1.06 ps at the
+fast corner (``dl_ready``).

@@ -8,30 +8,36 @@ them to the packet buffer on a 256-bit AXI4-Stream. It is one flat ASAP7 block
 at 1.125 GHz with 18 SRAM macros, built in two revisions from one source tree:
 `base`, and `fcs`, which adds an Ethernet FCS check on every packet PDU.
 
-![Base revision of the mended RTL after its useful-skew stage, placement density (run pass14-base)](runs/pass14-base-global-skewed.png)
+![Base revision of the mended RTL, routed in detail (run pass14-base)](runs/pass14-base-routed.png)
 
-**The block is not signed off.** Both revisions of an earlier RTL were
-routed, streamed to GDS and judged by the full `signoff run` (run `pass6`), and
-the base of the RTL of commit `3082cfc` was routed in detail and judged again
-(run `pass13-base`). The RTL has since had four mends, each with a bench case
-that fails on the RTL before it (section RTL freeze), and the layout of the
-mended RTL has started again from synthesis (run `pass14`). On the global
-routes, after the useful-skew stage, its base misses setup by 2.6 ps with hold
-met, and its final revision reads -21.6 ps before that stage. Neither is
-routed in detail, so the sign-off figures below are those of the RTL of
-`3082cfc` and earlier, and every miss stands in `signoff/pending` with its
-figure and run.
+**The block is not signed off.** Both revisions of the mended RTL (commit
+`ef5c83c`, section RTL freeze) were laid out from synthesis and routed in
+detail without a marker on the flow of commit `6ef5bd2` (run `pass14`,
+`runs/pass14.rst`). The full `signoff run --record` of the routed base gives
+SIGNOFF FAIL: 24 checks pass, among them bench, equivalence, gate
+simulation, rtl, crossings, DRC, LVS, routing, grid, IR drop (1.26% VDD,
+1.38% VSS) and power. Slack, clocks, electrical and goals miss:
 
-On run `pass13-base` (flow of commit `7437b0e`), design, size, bench,
-structure, coverage, equivalence, gate simulation, rtl, mutants, crossings,
-DRC, grid, LVS, placement, macros, parasitics, corners and power pass. Setup
-misses by 35.8 ps at SS on 232 of 67,418 endpoints (2.0 ns in all), on link
-input paths that carry hold cells and on one walker path. Hold misses by
-9.2 ps at FF (30 endpoints) and by 11.2 ps in shift mode, on codeword counter
-sums, and 26 pins are over the slew limit at SS. The clock, routing, IR drop
-and constraint checks and the record had not ended when those figures were
-written, so the run gave no verdict. The views of that database read back
-within 5 ps at both corners.
+- Setup misses by 38.5 ps at SS on 146 endpoints (1.1 ns in all), on a
+  context group's write-data select and a walker path. The same database read
+  -2.6 ps on its global routes.
+- Hold misses by 5.7 ps at FF in mission mode and 7.7 ps in shift mode at
+  codeword counter registers, and by 0.1 and 2.1 ps at SS on one scan path.
+- Two codeword counter registers that head or end scan chains sit 50 to
+  64 ps from the mean clock arrival against the 44.4 ps port register skew
+  limit.
+- 14 pins are over the slew limit at SS, on the gated clock nets of two
+  codeword counters and four clock gate enables.
+- The sustained rate goal misses (below).
+
+Two of those items (hold at SS, port skew at TT and FF) were not yet in
+`signoff/pending` when the run was made, and one pending row (hold in shift
+mode at TT) no longer had a miss under it, which is why the verdict is FAIL
+rather than OPEN. `signoff/pending` now lists every miss of that run. The
+final revision routes at -70.2 ps setup and -13.9 ps hold on the flow's
+timer, and its cell area has grown to 57.2% of the free core against the
+52% target. The ECO stage, which repairs these last misses on the routed
+database, has not been run on this RTL.
 
 The sustained rate misses for one-beat grants whose consecutive grants share
 a context bank: 0.566 beats per cycle for flows 0, 4, ..., 252 in turn, and
@@ -112,9 +118,9 @@ that base in detail on the flow of commit `7437b0e`, writes and reads back
 its views and judges it by the full sign-off (`pass13-base`), and places the
 final revision again and takes it through its tree (`pass13-fcs`,
 `runs/pass13.rst`). Run `pass14` lays out both revisions of the mended RTL
-(commit `ef5c83c`) from synthesis on the flow of commit `6ef5bd2`, the base
-through its useful-skew stage and the final revision through its global
-route (`runs/pass14.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
+(commit `ef5c83c`) from synthesis to GDS on the flow of commit `6ef5bd2`,
+and judges both by the full sign-off with `--record` (`runs/pass14.rst`). The
+target checks of the routed databases ran with commit `0a879ab`. Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
 `runs/pass4.rst`).
 
 | Target | Requirement | Result | Run |
@@ -124,27 +130,27 @@ route (`runs/pass14.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pa
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each (RTL of `54ff645`) | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 19 of 20, final 30 of 30 and 18 of 20 (RTL of `54ff645`); the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | base 98.3% and 98.2%, final 99.3% and 99.4% (RTL of `54ff645`) | `signoff run --only coverage` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | mended RTL (flow's timer, `pass14`): base -3.5 ps placed, -43.9 ps after the tree and -2.6 ps after the skew stage on the global routes, final revision -1.8 ps placed, -34.6 ps after the tree and -21.6 ps after global route; routed base of the RTL of `3082cfc`: -35.8 ps, 232 endpoints, -2.0 ns (sign-off; -16.1 ps on the global routes after the skew stage), worst on link inputs that carry hold cells and on one walker path; its final revision -25.2 ps placed and -50.0 ps after the tree; routed base of the RTL of `a41de9c`: -57.4 ps, 246 endpoints (sign-off), -62.5 ps after the ECO stage (flow's timer); earlier: routed base -255.0 ps and final -366.2 ps (sign-off of the RTL of `2c41ef6`) | `pass13`, `pass11`, `pass12`, `pass6` |
-| Hold | 8 ps uncertainty | routed base of the RTL of `3082cfc`: -9.2 ps at FF in mission mode (30 endpoints) and -11.2 ps in shift mode (48), at a codeword counter's count register (`u_regs.g_cw[85].count[11]`) (sign-off); routed base of the RTL of `a41de9c`: -17.7 ps and -19.7 ps at link port registers (sign-off) | `pass13`, `pass11` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | mended RTL, routed (sign-off): base -38.5 ps on 146 endpoints, -1.1 ns in all; final revision -70.2 ps on 167 endpoints, -2.3 ns. On the global routes after the skew stage (flow's timer): base -2.6 ps, final -16.0 ps. Earlier routed bases: -35.8 ps (RTL of `3082cfc`), -57.4 ps (RTL of `a41de9c`), -255.0 ps and final -366.2 ps (RTL of `2c41ef6`) | `pass14`, `pass13`, `pass11`, `pass6` |
+| Hold | 8 ps uncertainty | mended RTL, routed (sign-off): base -5.7 ps at FF in mission mode (14 endpoints) and -7.7 ps in shift mode (64), on codeword counter sums into their count registers, and -0.1 and -2.1 ps at SS on one scan path between two counters; final revision -13.9 and -15.9 ps at FF (22 and 32 endpoints) on the same class, and up to -5.1 ps at SS and TT on scan paths between counters | `pass14` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
-| Port register skew | 5% of the period (44.4 ps) | base of the mended RTL after its clock tree: link 11.0 ps, stream 35.9 ps, ring 4.8 ps at SS by the project's script, which now fails on a miss (`pass14-base`); last sign-off: base 2 of 644 port registers over (47.4 ps at a link entry register), final 4 of 646 (82.9 ps at `u_walker.step_table[220]`), where the project's script, which takes only registers wired straight to a port, read at most 34.9 ps | `pass14`, `pass6` |
-| Utilization | 52% final, about 48% base | final 52.0%, base 44.2% (open) | `pass8` |
+| Port register skew | 5% of the period (44.4 ps) | routed base (sign-off): 50.1 ps at SS, 55.5 ps at TT and 64.3 ps at FF, on codeword counter registers behind their clock gates that head chain 4 and end chain 0 (1 and 2 of 643 port registers). The project's script, which takes only registers wired straight to a port, reads every interface within the limit on both routed revisions (base link -13.1 ps and stream 24.3 ps at SS) | `pass14` |
+| Utilization | 52% final, about 48% base | routed (target check on `final.odb`): final revision 57.2% (miss; 51.8% placed), base 49.8% (44.2% placed) | `pass14` |
 | Outline | 1.4:1, long west and east edges | 233.982 by 327.510 um core | `place-234` |
 | Same outline, pins and macros | script finds every final pin and macro at the base's place | 750 pins and 18 macros matched; the check fails on copies with one pin moved, one macro turned, and both (`tests/outline/outline_negative.sh`, `runs/outline-check.rst`); `make signoff` compares the routed databases | `place-234`, `outline-check` |
-| SLVT | at most 25% of cells | base of the mended RTL 19.1% placed and 19.4% after the clock tree (`pass14-base`); every stage after placement keeps SLVT out of its buffers and hold cells, and the target check judges the share on the delivered database, where it has not yet been measured; earlier placed base 19.0% and final 19.2% (`pass8`) | `pass14`, `pass8` |
+| SLVT | at most 25% of cells | routed (target check on `final.odb`): base 19.4% of 172,852 cells, final revision 19.0% of 200,475 | `pass14` |
 | Size | about 50,000 instances (the requirements' estimate); corrected to 160,000 synthesized cells for the final revision, buffers and ties aside, with the lock's ceiling of 320,000 (sign-off bar 1.5 times that) | the sign-off's size check counts 128,754 (base) and 156,768 (final) synthesized cells, buffers and ties aside, and passes both; placed: base 160,276, final 190,414 cells | `pass8` |
-| Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the placed netlist of both revisions | `make scan-sim` |
-| Routing | M2 to M7, no overflow | detailed routing without a violation: base of the RTL of `3082cfc` after 6 iterations (1 h 51 min at 12 threads, 27.5 GB peak); base of the RTL of `a41de9c` after 6 iterations, and again after the ECO stage's repair; earlier base after 8 iterations and final after 9 | `pass13-base`, `pass11-base`, `pass12-eco`, `pass6` |
-| Sign-off run, base | `signoff run` in full, with `--record` | routed base of the RTL of `3082cfc`: pass: size, design, bench, structure, coverage, equiv, gatesim, mutants, rtl, crossings, drc, grid, lvs, placement, parasitics, corners, power, macros; open: slack, electrical; N/A: antenna (the kit has no antenna rules), lock (the run was made from a build worktree without the locked copies; `signoff lock` passes on the project); not ended when these figures were written: routing, ir, clocks, sdc, constrained, exceptions, goals, record; earlier (RTL of `2c41ef6`) routing, ir, macros, sdc, constrained, exceptions and goals passed and clocks was open | `pass13-base`, `pass6-base` |
+| Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the routed netlists of both revisions | `pass14`, `make scan-sim` |
+| Routing | M2 to M7, no overflow | both revisions of the mended RTL routed in detail without a marker (base 8 iterations in 50 min, final revision 8 in 60 min, at 11 threads, peaks 27.2 and 28.0 GB); the sign-off's routing check passes on the base | `pass14` |
+| Sign-off run, base | `signoff run` in full, with `--record` | routed base of the mended RTL: SIGNOFF FAIL. Pass: lock, design, size, structure, placement, bench, equiv, coverage, crossings, lvs, rtl, gatesim, grid, drc, macros, power, mutants, parasitics, corners, exceptions, constrained, sdc, ir, routing. Open: electrical, goals. Fail: slack and clocks, on items that were not yet listed or no longer missed (now in `signoff/pending`). N/A: antenna (the kit has no antenna rules), levels, faults, rebuilt, frozen; record wrote 31 figures to `runs/signoff.csv` | `pass14-base` |
 | Sign-off run, final | `signoff run` in full, with `--record` | pass: design, bench, coverage, equiv, gatesim, grid, mutants, crossings, drc, placement, parasitics, corners, power, exceptions, constrained, sdc, macros, goals, and every item of rtl, lvs, ir and routing; open: slack, electrical, clocks; fail: size, and structure on the base's constant-output entry (moved by commit `62651c2`, after which `--only structure` passes) | `pass6-fcs` |
-| Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass6-base` |
-| Slew | Liberty and SDC limits | routed base of the RTL of `3082cfc`: 26 pins over at SS, 25 at TT and 31 at FF, worst 0.364 ns at SS against 0.32 ns (sign-off); base of the RTL of `a41de9c`: 21 pins at SS | `pass13-base`, `pass11-base` |
-| Clock slew | 60 ps at TT | mended RTL after its tree (flow's timer, `pass14`): base 0 register clock pins over 60 ps at SS (worst 59.8 ps), final revision 1 (76.5 ps); final revision of the RTL of `3082cfc` after its tree: 25 register clock pins over 60 ps at SS (worst 99.4 ps), against 68 (worst 192.4 ps) before every macro clock pin got a buffer of its own (flow's timer); not yet judged at TT on a routed database of this RTL; earlier 1,058 clock pins over at TT (base, up to 201.5 ps, sign-off) | `pass13`, `pass6` |
-| DRC | no rule beyond a stock block's | every judged rule passes on both routed revisions (159 of 792 windows) | `pass6` |
-| Power | sign-off on the workload | passes (an estimate: the macros count only their Liberty and stated power) | `pass6-base` |
-| Static IR drop | 3% per rail | base 1.12% VDD and 1.31% VSS, final 1.05% and 1.34%, on the grid of commit `d7cd0f0` (estimate: the macros count only their Liberty power) | `pass6` |
-| LVS | sign-off | passes on both routed revisions (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `pass6` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the routed base of the RTL of `3082cfc` by `make views`, one Liberty model per corner, each from a session of its own, and read back in a top that places the block as a macro: all 744 compared ports within 5 ps at both corners (worst 2.7 ps at SS); since commit `65b9e5e` the SDC of both modes; not yet written for the final revision of this RTL; `make flow-views-readback-test` shows the read-back failing on a raised arc, a removed pin and a missing view | `pass13-base` |
+| Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass on both routed revisions; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass14` |
+| Slew | Liberty and SDC limits | routed (sign-off): base 14 pins over at SS and 7 at TT and FF (worst 0.356 ns against 0.32 ns), on the gated clock nets of two codeword counters and four clock gate enables; final revision 9 at SS and 8 at TT and FF (worst 0.366 ns), on the loads of one placement buffer | `pass14` |
+| Clock slew | 60 ps at TT | routed base of the mended RTL: every clock pin within 60 ps at TT (sign-off), where the routed bases up to run `pass6` had 1,058 pins over (up to 201.5 ps); every macro clock pin now has a buffer of its own | `pass14-base`, `pass6` |
+| DRC | no rule beyond a stock block's | every judged rule passes on both routed revisions (159 of 792 windows) | `pass14` |
+| Power | sign-off on the workload | passes on both routed revisions, base 183.7 mW (an estimate: the macros count only their Liberty and stated power) | `pass14` |
+| Static IR drop | 3% per rail | routed base 1.26% VDD and 1.38% VSS (estimate: the macros count only their Liberty power); earlier final 1.05% and 1.34% | `pass14-base`, `pass6` |
+| LVS | sign-off | passes on both routed revisions (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `pass14` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the routed base of the mended RTL by `make views`, one Liberty model per corner, each from a session of its own, and read back in a top that places the block as a macro: all 744 compared ports within 1.1 ps at both corners; not yet written for the final revision of this RTL; `make flow-views-readback-test` shows the read-back failing on a raised arc, a removed pin and a missing view | `pass14-base` |
 
 ## What is closed and what is open
 
@@ -154,119 +160,58 @@ Closed:
   the protocol models (`doc/protocol_models.rst`, `make model`).
 - The RTL of both revisions, the reference model, the case generator and the
   testbench. Every bench run passes on both revisions, and coverage and the
-  mutant bars pass on both (RTL of `54ff645`). The four mends of the RTL
-  freeze section each have a bench case that fails on the RTL before them.
-- Constraints for `func` and `shift`, the flow through detailed placement with
+  mutant bars pass on both. The four mends of the RTL freeze section each
+  have a bench case that fails on the RTL before them.
+- Constraints for `func` and `shift`, the flow from synthesis to GDS with
   scan chains on both revisions, and CI.
-- Both revisions of the RTL of commit `2c41ef6` routed in detail without a
-  violation, streamed to GDS, given hand-off views and judged by the full
-  `signoff run`: DRC, LVS, routing, IR drop (at most 1.34%), the rtl check,
-  equivalence, crossings and the bench on the routed netlist pass on both
-  (`runs/pass6.rst`).
-- The base of the RTL of commit `3082cfc` routed in detail without a
-  violation, streamed to GDS and given hand-off views that read back within
-  5 ps at both corners (run `pass13-base`, `runs/pass13.rst`). Of its full
-  `signoff run`, every check that ended passed except slack and electrical.
-- The placed setup target of -44 ps: -22.5 ps on the base and -10.1 ps on the
-  final revision, with the cells of failing paths in SLVT (run `pass8`).
+- Both revisions of the mended RTL routed in detail without a marker,
+  streamed to GDS and judged by the full `signoff run --record` (run
+  `pass14`). DRC, LVS, routing, grid, IR drop, power, the rtl check,
+  equivalence, crossings, gate simulation and the bench on the routed netlist
+  pass. On the routed databases the outline check, the scan shift simulation,
+  the four-state check and the SLVT share (19.4% and 19.0%) pass, and the
+  base's hand-off views read back within 1.1 ps.
 - `make signoff` runs every step, whatever fails, and exits non-zero unless
   every step passes and both revisions give SIGNOFF PASS.
 - The specification's Size section gives the corrected size estimate (160,000
-  synthesized cells for the final revision, buffers and ties aside) and the
-  counts of run `pass8`. The sign-off's size check (`--only size`) passes
-  both revisions, at 128,754 and 156,768 of 320,000 cells.
+  synthesized cells for the final revision, buffers and ties aside). The
+  sign-off's size check passes both revisions.
 
 Open (also in `signoff/pending`):
-- The layout of the mended RTL (run `pass14`, flow's timer): the base places
-  at -3.5 ps, reads -43.9 ps after its clock tree with no register clock pin
-  over 60 ps at SS, and -2.6 ps with hold met after its useful-skew stage on
-  the global routes. The final revision places at -1.8 ps, reads -34.6 ps
-  after its tree (one clock pin over 60 ps) and -21.6 ps after its global
-  route, and its skew stage had not ended at this commit. Both global routes
-  have no overflow. Neither has been routed in detail, so the sign-off
-  figures below are those of the RTL before the mends.
+- Setup: the routed base misses by 38.5 ps at SS on 146 endpoints and the
+  final revision by 70.2 ps on 167 (sign-off). Both read -2.6 and -16.0 ps on
+  their global routes before the detailed route. The base's worst path is a
+  context group's read-flow select, which a BUFx10 drives over a long net
+  into both banks' write data; the final revision's worst runs from the
+  packer's open flag through single-drive cells into its write-back data. An
+  ECO on the routed database is the next step; the ECO stage has not been run
+  on this RTL.
+- Hold: the codeword counter sums into their count registers miss by 5.7 ps
+  (base) and 13.9 ps (final revision) at FF in mission mode, and by 7.7 and
+  15.9 ps in shift mode. A few scan paths between codeword counters, whose
+  gated clocks differ, miss by up to 5.1 ps at SS and TT.
+- Clocks: two codeword counter registers at the ends of scan chains 0 and 4
+  sit 50.1 to 64.3 ps from the mean clock arrival, against the 44.4 ps port
+  register skew limit (base). The clock tree misses the specification's
+  targets of 450 ps insertion delay (about 620 ps at SS on the routed base)
+  and 15 ps between a clock gate's registers and the ungated mean.
+- Slew: 14 pins on the base and 9 on the final revision over the 0.32 ns
+  limit at SS, on two gated clock nets and some clock gate enables (base)
+  and the loads of one placement buffer (final revision).
+- Utilization: the routed final revision fills 57.2% of the free core
+  against the 52% that set the outline; it placed at 51.8%.
 - Sustained rate: one-beat grants whose consecutive grants share a context
   bank run below one beat per cycle (0.566 beats per cycle for flows 0, 4,
   ..., 252 in turn, 0.974 for 64 random flows), which the interface
   specification states. Restoring the rate would change the context store's
   banking and needs a design review.
-- The sign-off has not judged a routed database of the mended RTL. Its
-  structure, crossings and rtl checks pass on the tree databases of both
-  revisions (run `pass14`, with a copy of the configuration that names the tree stage's
-  database), so the unreset request synchronizer of the register block and
-  the top's simulation check on the ring response bus, which synthesis leaves
-  out, pass them.
-- Setup timing: the routed base of the RTL of `3082cfc` misses by 35.8 ps
-  at SS on 232 endpoints, 2.0 ns in all (run `pass13-base`, sign-off). The
-  worst paths are link inputs to their port registers, which carry a hold
-  cell (HB4xp67, 127.8 ps at SS) and two hold buffers. Their input delay
-  counts from the block's mean clock arrival at the late derate, and the port
-  register's clock at the early one, with no reconvergence credit between
-  them, so the window between setup at SS and hold at FF is about 60 ps
-  narrower than the budget. A walker path (continuation flag to relative
-  pointer, 19 cells and 7 placement buffers) misses by as much. The final
-  revision of this RTL reads -50.0 ps after its tree and has not been routed
-  (run `pass13-fcs`). The history of this item, from -255.0 ps and -366.2 ps
-  in run `pass6`, is in the records of runs `pass7` to `pass13`.
-- Clock tree: the specification's targets of 450 ps insertion delay and
-  15 ps between a clock gate's registers and the ungated mean at SS are not
-  met (594 ps, and -50 to +90 ps by gate, run `pass8-base`). A balance of the
-  gates at SS did not reduce the hold misses and cost setup, and was left out
-  (`runs/pass9.rst`).
-- Hold: the routed base of the RTL of `3082cfc` misses by 9.2 ps at FF in
-  mission mode on 30 endpoints and by 11.2 ps in shift mode on 48, at
-  codeword counter count registers fed from their sums, and by 1.0 ps at TT in
-  shift mode on 2 (run `pass13-base`). The skew stage now repairs hold after
-  its last setup repair (commit `7437b0e`), which took that stage's hold from
-  -34.8 to -5.3 ps at the link port registers, and the port registers no
-  longer lead the hold misses. The ECO stage, which repairs on the extracted
-  routes, has not been run on this database.
-- Slew: 26 pins over the 0.32 ns limit at SS on the routed base (worst
-  0.364 ns), 31 at FF (run `pass13-base`).
-- Clocks: the tree stage hung macro clock pins (25 fF each, against 0.4 fF
-  for a flip-flop) on register leaves, and a leaf with two output FIFO
-  register files reached 190.7 ps of slew at SS (run `pass13-fcs`). Since
-  commit `8da5b28` every macro clock pin has a BUFx16f of its own, which took
-  the final revision's tree from 68 clock pins over 60 ps at SS (worst
-  192.4 ps) to 25 (worst 99.4 ps), on the gated trees of two link entries and
-  the farthest SRAM. The routed base of run `pass13-base` was built before
-  this change. The sign-off judges clock slew at TT and port register skew
-  against 44.4 ps; their last full verdict is that of run `pass6` (1,058 and
-  1,216 clock pins over, 2 and 4 port registers over).
-- Shift mode and scan: in run `pass6` the ring reset synchronizer's removal
-  check misses by up to 19.4 ps, and `scan_out[14]` misses its mission-mode
-  output budget by up to 122.7 ps. With the resets timed as in mission mode
-  (commit `5a312d9`) and the chains ending at the south edge (commit
-  `0690b0e`), both pass in the sign-off's slack check of run `pass7-base`.
-- The ECO stage (`flow/eco.tcl`, then `flow/eco_route.tcl` for its detailed
-  route) has run to its end once, on the routed base of the old RTL (run
-  `pass12-eco`): the new route has no violation. It took TNS from -2.5 to
-  -0.8 ns but the worst path from -57.4 to -62.5 ps, because the block is
-  routed again in full and the repair's estimate holds only for unchanged
-  wires. It takes about 3 hours (repair 40 min, route 2 h 12 min), and has not
-  been run on the routed base of the current RTL. The flow leaves it out
-  unless `USR_ECO=1` is given.
-- The record check: `runs/signoff.csv` holds the final revision's figures of
-  run `pass6-fcs` and no row of the base. The full runs with `--record` on
-  the routed bases of runs `pass11-base` and `pass13-base` had not ended
-  their routing checks, which check the die in strips one job at a time,
-  when their figures were written. The record check is no longer waived, so
-  a full run of either revision compares its figures with that table.
-- The release: the final revision of the RTL of `3082cfc` has no routed
-  database and no views, `make signoff` has not been run from a clean
-  checkout, and 1.0 is not released or tagged. A clean `make signoff` runs
-  both revisions from synthesis to sign-off, about 10 hours each on this
-  machine, so it does not fit in one working session.
-- Size: the final revision is 18% larger than the base in placed cell area
-  (run `pass8`) rather than the planned 8%, so the base places at 44.2% in
-  the shared outline against the planned 48% (pending row
-  `utilization_base`). No cell is added to the base to reach it. The
-  requirements' estimate of about 50,000 instances stands beside the measured
-  count, 160,276 placed cells for the base and 190,414 for the final revision;
-  the specification's Size section gives the corrected estimate.
-- The reset copies' crossing is listed as scheme `other`, so the crossings
-  check takes it on its reason. Plain copies without the asynchronous set would
-  let the check verify it, at the cost of one cycle of assertion delay.
+- The release: the final revision of the mended RTL has no views yet, `make
+  signoff` has not been run from a clean checkout, and 1.0 is not released or
+  tagged.
+- Weaknesses found and not yet mended: the project's port register skew
+  script takes only registers wired straight to a port, so it misses the
+  scan chain ends that the sign-off counts. The reset copies' crossing is
+  listed as scheme `other`, so the crossings check takes it on its reason.
 
 ## Layout of the repository
 
