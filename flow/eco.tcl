@@ -24,19 +24,12 @@ proc report_slack {label} {
 # with EST-0104 (inconsistent parasitics state).
 remove_fillers
 
-# Global routes for the repair
-# The routed database keeps its guides, but the global router's own state is not saved with it:
-# opened on the routed base without it, incremental routing stopped the setup repair with
-# GRT-0703 (no segment at a pin). A full global route rebuilds that state. The detailed wires
-# are not touched by it. The layer adjustment is the routing stage's.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 30
-
 # Time the extracted routes
-# The extracted parasitics replace the placement estimates on every routed net, and a net that
-# the repair changes is estimated again from its placement. Global-route estimates are not used,
-# because with them repair_design stopped at once with RSZ-0074 (a global route that reached 1
-# of a net's 2 pins) on the routed base.
+# The extracted parasitics replace the placement estimates on every routed net. A net that
+# repair_design changes is estimated again from its placement, and one that repair_timing changes
+# from its incremental global route, since that command takes the global routes on a routed
+# database. Global-route estimates are not read for the whole block, because with them
+# repair_design stopped at once with RSZ-0074 (a global route that reached 1 of a net's 2 pins).
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -72,8 +65,10 @@ foreach net [$block getNets] {
 }
 
 # Repair on the routed design
-# Incremental global routing is open from here to the legalization, so that every net the repair
-# changes gets a global route and is routed in detail again below.
+# Incremental global routing is opened on the routed database without a full global route and
+# stays open to the legalization, so that only the nets the repair changes get new guides and
+# every other net keeps the guides that match its detailed wires.
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 # Repair slew and load with the scan controls freed
 # Held at 0 by case analysis, scan_en and scan_mode carry no slew in the timer, so the repair
