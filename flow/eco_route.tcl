@@ -8,13 +8,12 @@ set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Route every net again from the repair session's guides
-# The repair session routed the whole block globally before its incremental route, so every net
-# has a new guide while the nets it left alone keep their old detailed wires. Routed over those
-# wires, the router's first iteration left 3,308,743 markers at 30% of the block and 4,955,819 at
-# 50% on the base of run pass11, and was stopped. The detailed wires of every signal net are
-# therefore removed, and the block is routed in detail as in the routing stage, from guides that
-# agree with the repaired netlist.
+# Route every net again
+# The repair session gives new guides to the changed nets alone, but the detailed router takes
+# up every regular net again however few have changed. Left with their wires on the routed base,
+# the unchanged nets took it to 22 GB at a fifth of its first iteration, close to the 27.5 GB peak
+# of the full route of run pass13. The detailed wires of every signal net are therefore removed,
+# and the block is routed in detail as in the routing stage.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
