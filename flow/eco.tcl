@@ -129,6 +129,12 @@ foreach inst $locked {
 check_placement -verbose
 
 # Unroute every net whose pins changed or moved
+# A cell that changed only its threshold voltage keeps its nets' wires, because the kit's L, R
+# and SL cells differ only in their implant layers and have the same pin shapes.
+proc cell_footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint
+    return $footprint
+}
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -139,7 +145,7 @@ foreach net [$block getNets] {
             set inst [$iterm getInst]
             set before $cell_before([$inst getName])
             if {[lindex $before 1] ne [$inst getLocation] || [lindex $before 2] ne [$inst getOrient]
-                || [lindex $before 0] ne [[$inst getMaster] getName]} {
+                || [cell_footprint [lindex $before 0]] ne [cell_footprint [[$inst getMaster] getName]]} {
                 set reroute 1
                 break
             }
