@@ -111,3 +111,4 @@ pass13-base,2026-12-25,7437b0e (RTL of 3082cfc),base,detailed route,-35.8,-2.0,-
 pass13-fcs,2026-12-25,8da5b28 (RTL of 3082cfc),fcs,clock tree,-50.0,-0.2,-10.2,,,28774,51.8%,placed again from the global placement of pass12-fcs with the fractional drives barred after the VT swap (3039d1f): -25.2 ps on one endpoint (grant bank to the FCS group's read skip); tree with every macro clock pin on its own BUFx16f: 25 register clock pins over 60 ps at SS (worst 99.4 ps) against 68 (worst 192.4 ps) on the tree of 7437b0e; SLVT 19.3%
 pass14-base,2026-12-26,ef5c83c (flow of 6ef5bd2),base,useful skew,-2.6,-0.0,5.2,0,,24574,44.2%,mended RTL laid out again from synthesis; placed -3.5 ps (160994 cells; SLVT 19.1%); tree -43.9 ps with no register clock pin over 60 ps at SS (worst 59.8 ps) and every interface within the port skew limit (SLVT 19.4%); global route no overflow and -27.0 ps after its repair; skew stage 106 buffers on 147 flip-flops then repair: -2.6 ps on a link input and hold +5.2 ps on the global routes (172852 cells); structure crossings and rtl pass on the tree database (probe)
 pass14-fcs,2026-12-26,ef5c83c (flow of 6ef5bd2),fcs,global route,-21.6,-1.0,4.7,0,,28753,51.8%,mended RTL laid out again from synthesis; placed -1.8 ps (188960 cells; SLVT 19.1%); tree -34.6 ps with one register clock pin over 60 ps at SS (76.5 ps) and every interface within the port skew limit (SLVT 18.9%); global route no overflow; worst from a walker slot record to the hot position registers; structure crossings and rtl pass on the tree database (probe); skew stage not ended
+eco-base,2026-12-26,fd67b46 (routed base of 4231190),base,ECO repair,-9.6,-0.1,0.0,,,,,incremental global routing opened on the routed database without a full global route and no GRT-0703; from -38.5 ps (-1.1 ns) and hold -5.7 ps on the extracted routes; 271 cells new or resized (237 VT only); 743 nets unrouted (116 once cells that only changed threshold voltage keep their wires); 19 min 53 s and 7.4 GB at 4 threads; no detailed route reached a database (wires kept: stopped at 22 GB in its first iteration for want of memory; unchanged nets held as special wiring: 5 markers then DRT-0300); final stage not run

@@ -114,7 +114,9 @@ final revision again and takes it through its tree (`pass13-fcs`,
 `runs/pass13.rst`). Run `pass14` lays out both revisions of the mended RTL
 (commit `ef5c83c`) from synthesis on the flow of commit `6ef5bd2`, the base
 through its useful-skew stage and the final revision through its global
-route (`runs/pass14.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
+route (`runs/pass14.rst`). Run `eco-base` takes a copy of the routed base
+of commit `4231190` through the ECO stage's repair and two trial routes of
+it (`runs/eco-base.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
 `runs/pass4.rst`).
 
 | Target | Requirement | Result | Run |
@@ -243,9 +245,11 @@ Open (also in `signoff/pending`):
   `pass12-eco`): the new route has no violation. It took TNS from -2.5 to
   -0.8 ns but the worst path from -57.4 to -62.5 ps, because the block is
   routed again in full and the repair's estimate holds only for unchanged
-  wires. It takes about 3 hours (repair 40 min, route 2 h 12 min), and has not
-  been run on the routed base of the current RTL. The flow leaves it out
-  unless `USR_ECO=1` is given.
+  wires. On the routed base of the current RTL the repair session, which no
+  longer routes the block globally first, took the estimate from -38.5 to
+  -9.6 ps and hold to 0.0 ps in 20 minutes (run `eco-base`), but no route of
+  that repair reached a database. The flow leaves the stage out unless
+  `USR_ECO=1` is given.
 - The record check: `runs/signoff.csv` holds the final revision's figures of
   run `pass6-fcs` and no row of the base. The full runs with `--record` on
   the routed bases of runs `pass11-base` and `pass13-base` had not ended
