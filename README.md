@@ -120,7 +120,9 @@ final revision again and takes it through its tree (`pass13-fcs`,
 `runs/pass13.rst`). Run `pass14` lays out both revisions of the mended RTL
 (commit `ef5c83c`) from synthesis to GDS on the flow of commit `6ef5bd2`,
 and judges both by the full sign-off with `--record` (`runs/pass14.rst`). The
-target checks of the routed databases ran with commit `0a879ab`. Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
+target checks of the routed databases ran with commit `0a879ab`. Run
+`eco-base` takes a copy of the routed base of run `pass14` through the ECO
+stage's repair and trial routes of it (`runs/eco-base.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
 `runs/pass4.rst`).
 
 | Target | Requirement | Result | Run |
@@ -183,9 +185,12 @@ Open (also in `signoff/pending`):
   their global routes before the detailed route. The base's worst path is a
   context group's read-flow select, which a BUFx10 drives over a long net
   into both banks' write data; the final revision's worst runs from the
-  packer's open flag through single-drive cells into its write-back data. An
-  ECO on the routed database is the next step; the ECO stage has not been run
-  on this RTL.
+  packer's open flag through single-drive cells into its write-back data.
+  The ECO stage's repair session, which now opens incremental global routing
+  on the routed database without a full global route, takes the base to
+  -9.6 ps and hold to 0.0 ps on its estimate in 20 minutes (run `eco-base`),
+  but no detailed route of that repair has reached a database yet, so the
+  flow still leaves the stage out unless `USR_ECO=1` is given.
 - Hold: the codeword counter sums into their count registers miss by 5.7 ps
   (base) and 13.9 ps (final revision) at FF in mission mode, and by 7.7 and
   15.9 ps in shift mode. A few scan paths between codeword counters, whose
