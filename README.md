@@ -230,7 +230,7 @@ Open (also in `signoff/pending`):
 | `flow/` | ORFS synthesis settings and the block's own Tcl stages |
 | `designs/`, `signoff/` | design files of both revisions, sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review, protocol models |
-| `runs/` | run table (`runs.csv`), run records and pictures; `runs/passN/` holds the scripts of that run's experiments and trial repairs, outside the build and CI, each for the databases of the commit that its record names (for example `runs/pass13/macro_clock.tcl` on the tree of commit `7437b0e`) |
+| `runs/` | run table (`runs.csv`), run records and pictures; `runs/passN/` holds the scripts of that run's experiments and trial repairs, outside the build and CI, each for the databases of the commit that its record names (for example `runs/pass13/macro_clock.tcl` on the tree of commit `7437b0e`); `runs/eco/held_route.tcl` routes the ECO repair that `flow/eco.tcl` of commit `008a4f0` writes |
 
 ## Tools
 
