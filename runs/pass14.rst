@@ -317,3 +317,54 @@ The base's hand-off views were written from this database by ``make views
 REV=base``. The read-back compares 744 ports at each corner, and the worst
 difference is -1.02 ps at the slow corner (``dl_credit``) and -1.06 ps at the
 fast corner (``dl_ready``).
+
+Sign-off of the routed final revision
+-------------------------------------
+
+``signoff run signoff/usr.toml -D rev=fcs -j 4 --record`` started on the
+final revision's final stage database at 05:56, beside the base's sign-off,
+the ECO trials and the views. The checks that had ended when this section
+was written:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 94 s
+   PASS  design       14 of 14 items passed, 95 s
+   PASS  structure    7 of 7 items passed, 143 s
+   PASS  bench        16 of 16 items passed, 292 s
+   PASS  coverage     3 of 3 items passed, 318 s
+   PASS  equiv        6 of 6 items passed, 401 s
+   PASS  crossings    8 of 8 items passed, 599 s
+   PASS  grid         7 of 7 items passed, 1067 s
+   PASS  rtl          7 of 7 items passed, 1441 s
+   PASS  gatesim      24 of 24 items passed, 1473 s
+   PASS  placement    4 of 4 items passed, 1878 s
+   PASS  drc          3 of 3 items passed, 3448 s
+   PASS  mutants      2 of 2 items passed, 3500 s
+   PASS  lvs          7 of 7 items passed, 3719 s
+   PASS  power        4 of 4 items passed, 3949 s
+   PASS  macros       15 of 15 items passed, 4015 s
+   FAIL  electrical   7 of 13 items passed, 4402 s
+   PASS  parasitics   3 of 3 items passed, 4418 s
+   FAIL  slack        35 of 44 items passed, 4431 s
+   PASS  corners      11 of 11 items passed, 4431 s
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.070234 ns, u_packer.d_open$_DFF_P_/QN to u_packer.wb_p_data[45]$_SDFFE_PP0P_/D; 167 of 75717 endpoints miss, by 2.302 ns in all
+   fail hold/func/FF: -0.01394 ns, u_regs.cw_sum_3[22]$_SDFF_PP0_/QN to u_regs.g_cw[41].count[22]$_DFF_P_/D; 22 of 75716 endpoints
+   fail hold/shift/FF: -0.01594 ns, the same path; 32 of 75716 endpoints
+   fail hold/func/SS: -0.001284 ns, u_regs.g_cw[26].count[13]$_DFF_P_/QN to u_regs.g_cw[58].count[13]$_DFF_P_/SI; 3 of 75716 endpoints
+   fail hold/shift/TT: -0.00514 ns, u_regs.g_cw[27].count[22]$_DFF_P_/QN to u_regs.g_cw[58].count[22]$_DFF_P_/SI; 1 of 75716 endpoints
+   fail pending/output_setup/func/SS: nothing fails under the pending row usr-fcs:slack:output_setup/func/SS: remove the row
+   fail pending/removal/shift/SS: nothing fails under the pending row usr-fcs:slack:removal/shift/SS: remove the row
+   fail slew/func/SS: 9 pins over; worst _268280_/A1 0.3663 ns (at most 0.32)
+
+The output budget of ``scan_out[14]`` and the removal check at the ring reset
+synchronizer, which failed in run pass6, pass, and their rows are gone from
+``signoff/pending``. The slew misses are the inputs of 18 OAI22 and AOI cells
+that one placement buffer (``place42532``, BUFx8) drives over a long net.
+
+The final revision's views were written from this database by ``make views
+REV=fcs`` and read back within 1.07 ps at the slow corner and 0.98 ps at the
+fast corner (``dl_ready``).

@@ -144,7 +144,7 @@ stage's repair and trial routes of it (`runs/eco-base.rst`). Runs `pass3` and `p
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the routed netlists of both revisions | `pass14`, `make scan-sim` |
 | Routing | M2 to M7, no overflow | both revisions of the mended RTL routed in detail without a marker (base 8 iterations in 50 min, final revision 8 in 60 min, at 11 threads, peaks 27.2 and 28.0 GB); the sign-off's routing check passes on the base | `pass14` |
 | Sign-off run, base | `signoff run` in full, with `--record` | routed base of the mended RTL: SIGNOFF FAIL. Pass: lock, design, size, structure, placement, bench, equiv, coverage, crossings, lvs, rtl, gatesim, grid, drc, macros, power, mutants, parasitics, corners, exceptions, constrained, sdc, ir, routing. Open: electrical, goals. Fail: slack and clocks, on items that were not yet listed or no longer missed (now in `signoff/pending`). N/A: antenna (the kit has no antenna rules), levels, faults, rebuilt, frozen; record wrote 31 figures to `runs/signoff.csv` | `pass14-base` |
-| Sign-off run, final | `signoff run` in full, with `--record` | pass: design, bench, coverage, equiv, gatesim, grid, mutants, crossings, drc, placement, parasitics, corners, power, exceptions, constrained, sdc, macros, goals, and every item of rtl, lvs, ir and routing; open: slack, electrical, clocks; fail: size, and structure on the base's constant-output entry (moved by commit `62651c2`, after which `--only structure` passes) | `pass6-fcs` |
+| Sign-off run, final | `signoff run` in full, with `--record` | routed final revision of the mended RTL, run still going when these figures were written: pass so far: lock, size, design, structure, bench, coverage, equiv, crossings, grid, rtl, gatesim, placement, drc, mutants, lvs, power, macros, parasitics, corners; fail: slack and electrical (setup -70.2 ps, hold -15.9 ps at FF, 9 slew pins, all now in `signoff/pending`); not ended: clocks, sdc, exceptions, constrained, ir, routing, goals, record | `pass14-fcs` |
 | Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass on both routed revisions; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass14` |
 | Slew | Liberty and SDC limits | routed (sign-off): base 14 pins over at SS and 7 at TT and FF (worst 0.356 ns against 0.32 ns), on the gated clock nets of two codeword counters and four clock gate enables; final revision 9 at SS and 8 at TT and FF (worst 0.366 ns), on the loads of one placement buffer | `pass14` |
 | Clock slew | 60 ps at TT | routed base of the mended RTL: every clock pin within 60 ps at TT (sign-off), where the routed bases up to run `pass6` had 1,058 pins over (up to 201.5 ps); every macro clock pin now has a buffer of its own | `pass14-base`, `pass6` |
@@ -152,7 +152,7 @@ stage's repair and trial routes of it (`runs/eco-base.rst`). Runs `pass3` and `p
 | Power | sign-off on the workload | passes on both routed revisions, base 183.7 mW (an estimate: the macros count only their Liberty and stated power) | `pass14` |
 | Static IR drop | 3% per rail | routed base 1.26% VDD and 1.38% VSS (estimate: the macros count only their Liberty power); earlier final 1.05% and 1.34% | `pass14-base`, `pass6` |
 | LVS | sign-off | passes on both routed revisions (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `pass14` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the routed base of the mended RTL by `make views`, one Liberty model per corner, each from a session of its own, and read back in a top that places the block as a macro: all 744 compared ports within 1.1 ps at both corners; not yet written for the final revision of this RTL; `make flow-views-readback-test` shows the read-back failing on a raised arc, a removed pin and a missing view | `pass14-base` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for both routed revisions of the mended RTL by `make views`, one Liberty model per corner, each from a session of its own, and read back in a top that places the block as a macro: all 744 compared ports within 1.1 ps at both corners on both revisions; `make flow-views-readback-test` shows the read-back failing on a raised arc, a removed pin and a missing view | `pass14` |
 
 ## What is closed and what is open
 
@@ -172,7 +172,7 @@ Closed:
   equivalence, crossings, gate simulation and the bench on the routed netlist
   pass. On the routed databases the outline check, the scan shift simulation,
   the four-state check and the SLVT share (19.4% and 19.0%) pass, and the
-  base's hand-off views read back within 1.1 ps.
+  hand-off views of both revisions read back within 1.1 ps.
 - `make signoff` runs every step, whatever fails, and exits non-zero unless
   every step passes and both revisions give SIGNOFF PASS.
 - The specification's Size section gives the corrected size estimate (160,000
@@ -210,9 +210,8 @@ Open (also in `signoff/pending`):
   ..., 252 in turn, 0.974 for 64 random flows), which the interface
   specification states. Restoring the rate would change the context store's
   banking and needs a design review.
-- The release: the final revision of the mended RTL has no views yet, `make
-  signoff` has not been run from a clean checkout, and 1.0 is not released or
-  tagged.
+- The release: `make signoff` has not been run from a clean checkout, and
+  1.0 is not released or tagged.
 - Weaknesses found and not yet mended: the project's port register skew
   script takes only registers wired straight to a port, so it misses the
   scan chain ends that the sign-off counts. The reset copies' crossing is
