@@ -135,7 +135,7 @@ stage's repair and trial routes of it (`runs/eco-base.rst`). Runs `pass3` and `p
 | Core clock | 888.889 ps at SS, 25 ps setup uncertainty | mended RTL, routed (sign-off): base -38.5 ps on 146 endpoints, -1.1 ns in all; final revision -70.2 ps on 167 endpoints, -2.3 ns. On the global routes after the skew stage (flow's timer): base -2.6 ps, final -16.0 ps. Earlier routed bases: -35.8 ps (RTL of `3082cfc`), -57.4 ps (RTL of `a41de9c`), -255.0 ps and final -366.2 ps (RTL of `2c41ef6`) | `pass14`, `pass13`, `pass11`, `pass6` |
 | Hold | 8 ps uncertainty | mended RTL, routed (sign-off): base -5.7 ps at FF in mission mode (14 endpoints) and -7.7 ps in shift mode (64), on codeword counter sums into their count registers, and -0.1 and -2.1 ps at SS on one scan path between two counters; final revision -13.9 and -15.9 ps at FF (22 and 32 endpoints) on the same class, and up to -5.1 ps at SS and TT on scan paths between counters | `pass14` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
-| Port register skew | 5% of the period (44.4 ps) | routed base (sign-off): 50.1 ps at SS, 55.5 ps at TT and 64.3 ps at FF, on codeword counter registers behind their clock gates that head chain 4 and end chain 0 (1 and 2 of 643 port registers). The project's script, which takes only registers wired straight to a port, reads every interface within the limit on both routed revisions (base link -13.1 ps and stream 24.3 ps at SS) | `pass14` |
+| Port register skew | 5% of the period (44.4 ps) | routed (sign-off): base 50.1 ps at SS, 55.5 ps at TT and 64.3 ps at FF, on codeword counter registers behind their clock gates that head chain 4 and end chain 0 (1 and 2 of 643 port registers); final revision 79.9 ps at SS at the counter register that ends chain 1 (1 of 645). The project's script, which takes only registers wired straight to a port, reads every interface within the limit on both routed revisions (base link -13.1 ps and stream 24.3 ps at SS) | `pass14` |
 | Utilization | 52% final, about 48% base | routed (target check on `final.odb`): final revision 57.2% (miss; 51.8% placed), base 49.8% (44.2% placed) | `pass14` |
 | Outline | 1.4:1, long west and east edges | 233.982 by 327.510 um core | `place-234` |
 | Same outline, pins and macros | script finds every final pin and macro at the base's place | 750 pins and 18 macros matched; the check fails on copies with one pin moved, one macro turned, and both (`tests/outline/outline_negative.sh`, `runs/outline-check.rst`); `make signoff` compares the routed databases | `place-234`, `outline-check` |
@@ -147,7 +147,7 @@ stage's repair and trial routes of it (`runs/eco-base.rst`). Runs `pass3` and `p
 | Sign-off run, final | `signoff run` in full, with `--record` | routed final revision of the mended RTL, run still going when these figures were written: pass so far: lock, size, design, structure, bench, coverage, equiv, crossings, grid, rtl, gatesim, placement, drc, mutants, lvs, power, macros, parasitics, corners; fail: slack and electrical (setup -70.2 ps, hold -15.9 ps at FF, 9 slew pins, all now in `signoff/pending`); not ended: clocks, sdc, exceptions, constrained, ir, routing, goals, record | `pass14-fcs` |
 | Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass on both routed revisions; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass14` |
 | Slew | Liberty and SDC limits | routed (sign-off): base 14 pins over at SS and 7 at TT and FF (worst 0.356 ns against 0.32 ns), on the gated clock nets of two codeword counters and four clock gate enables; final revision 9 at SS and 8 at TT and FF (worst 0.366 ns), on the loads of one placement buffer | `pass14` |
-| Clock slew | 60 ps at TT | routed base of the mended RTL: every clock pin within 60 ps at TT (sign-off), where the routed bases up to run `pass6` had 1,058 pins over (up to 201.5 ps); every macro clock pin now has a buffer of its own | `pass14-base`, `pass6` |
+| Clock slew | 60 ps at TT | both routed revisions of the mended RTL: every clock pin within 60 ps at TT (sign-off), where the routed databases of run `pass6` had 1,058 and 1,216 pins over (up to 201.5 ps); every macro clock pin now has a buffer of its own | `pass14`, `pass6` |
 | DRC | no rule beyond a stock block's | every judged rule passes on both routed revisions (159 of 792 windows) | `pass14` |
 | Power | sign-off on the workload | passes on both routed revisions, base 183.7 mW (an estimate: the macros count only their Liberty and stated power) | `pass14` |
 | Static IR drop | 3% per rail | routed base 1.26% VDD and 1.38% VSS (estimate: the macros count only their Liberty power); earlier final 1.05% and 1.34% | `pass14-base`, `pass6` |
@@ -195,9 +195,11 @@ Open (also in `signoff/pending`):
   (base) and 13.9 ps (final revision) at FF in mission mode, and by 7.7 and
   15.9 ps in shift mode. A few scan paths between codeword counters, whose
   gated clocks differ, miss by up to 5.1 ps at SS and TT.
-- Clocks: two codeword counter registers at the ends of scan chains 0 and 4
-  sit 50.1 to 64.3 ps from the mean clock arrival, against the 44.4 ps port
-  register skew limit (base). The clock tree misses the specification's
+- Clocks: codeword counter registers at the ends of scan chains sit 50.1
+  to 64.3 ps (base, chains 0 and 4) and up to 79.9 ps (final revision,
+  chain 1) from the mean clock arrival, against the 44.4 ps port register
+  skew limit, since the sign-off takes the scan ports as ports in mission
+  mode. The clock tree misses the specification's
   targets of 450 ps insertion delay (about 620 ps at SS on the routed base)
   and 15 ps between a clock gate's registers and the ungated mean.
 - Slew: 14 pins on the base and 9 on the final revision over the 0.32 ns
