@@ -99,6 +99,30 @@ Timed on            extraction      extraction and   none
                                     global routes
 ==================  ==============  ===============  ==============
 
+Route with the wires kept, on the 116-net repair
+------------------------------------------------
+
+The routing session without its wire removal (the round that the sign-off
+command's notes describe) was run once more, on the repair that unroutes
+116 nets, at 6 threads. Its first iteration counted no marker up to a fifth
+of the block and then millions, as the route of run pass11 had after a
+full global route:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 20% with 0 violations.
+       Completing 30% with 3293352 violations.
+       elapsed time = 00:04:45, memory = 31208.90 (MB).
+       Completing 40% with 3293352 violations.
+
+It was stopped at 31 GB, when the machine's free memory ran out beside the
+final revision's sign-off and CI. So the unchanged nets' guides were not
+the cause of the markers of run pass11; the kept wires themselves are, in a
+way that these lines do not show. The script was a copy of
+``flow/eco_route.tcl`` without the wire removal and is not kept.
+
 Open
 ----
 
@@ -108,8 +132,7 @@ Open
 - The held route (``runs/eco/held_route.tcl``) should be run to its end on
   the repair that unroutes 116 nets, and then the final stage. Each of its
   attempts repeats the 12 minutes of pin access.
-- The route with the unchanged nets' wires kept is the round that the
-  sign-off command's notes describe. It needs a run of its own with about
-  25 GB free.
+- The route with the unchanged nets' wires kept gave 3,293,352 markers at
+  30% of its first iteration; the cause of those markers is not known.
 - The stage in the flow still removes every wire and routes the whole block
   again (about 2 hours and 28 GB in run pass12), and ``USR_ECO`` stays 0.
