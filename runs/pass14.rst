@@ -321,10 +321,9 @@ fast corner (``dl_ready``).
 Sign-off of the routed final revision
 -------------------------------------
 
-``signoff run signoff/usr.toml -D rev=fcs -j 4 --record`` started on the
-final revision's final stage database at 05:56, beside the base's sign-off,
-the ECO trials and the views. The checks that had ended when this section
-was written:
+``signoff run signoff/usr.toml -D rev=fcs -j 4 --record`` ran on the final
+revision's final stage database from 05:56 to 08:28, beside the base's
+sign-off, the ECO trials, the views and CI:
 
 .. code-block:: text
 
@@ -348,6 +347,14 @@ was written:
    PASS  parasitics   3 of 3 items passed, 4418 s
    FAIL  slack        35 of 44 items passed, 4431 s
    PASS  corners      11 of 11 items passed, 4431 s
+   PASS  exceptions   3 of 3 items passed, 8259 s
+   FAIL  clocks       13 of 17 items passed, 8260 s
+   PASS  constrained  19 of 19 items passed, 8260 s
+   PASS  sdc          21 of 21 items passed, 8260 s
+   PASS  ir           2 of 2 items passed, 8474 s
+   PASS  routing      5 of 5 items passed, 9239 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF FAIL usr-fcs (not signed off): 24 passed; failed: slack, clocks, electrical; open: goals
 
 .. code-block:: text
 
@@ -359,8 +366,14 @@ was written:
    fail pending/output_setup/func/SS: nothing fails under the pending row usr-fcs:slack:output_setup/func/SS: remove the row
    fail pending/removal/shift/SS: nothing fails under the pending row usr-fcs:slack:removal/shift/SS: remove the row
    fail slew/func/SS: 9 pins over; worst _268280_/A1 0.3663 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.079903 ns (at most 0.044444), u_regs.g_cw[2].count[22]$_DFF_P_/CLK at 0.6396, mean 0.5597; 1 of 645 port registers over
+   fail pending/slew/func/TT: nothing fails under the pending row usr:clocks:slew/func/TT: remove the row
 
-The output budget of ``scan_out[14]`` and the removal check at the ring reset
+The register over the port skew limit is the codeword counter bit that ends
+scan chain 1 (``u_regs.g_cw[2].count[22]`` to ``scan_out[1]``), as on the
+base. Clock slew at TT passes here too, so its row is gone. IR drop is 1.05%
+on VDD and 1.28% on VSS, and power 195.7 mW (estimates). The output budget of
+``scan_out[14]`` and the removal check at the ring reset
 synchronizer, which failed in run pass6, pass, and their rows are gone from
 ``signoff/pending``. The slew misses are the inputs of 18 OAI22 and AOI cells
 that one placement buffer (``place42532``, BUFx8) drives over a long net.
@@ -368,3 +381,14 @@ that one placement buffer (``place42532``, BUFx8) drives over a long net.
 The final revision's views were written from this database by ``make views
 REV=fcs`` and read back within 1.07 ps at the slow corner and 0.98 ps at the
 fast corner (``dl_ready``).
+
+Not run
+-------
+
+- The ECO stage on the routed databases of this run. Its repair session and
+  trial routes on a copy of the base are in ``runs/eco-base.rst``; no route
+  of the repair reached a database, so ``make signoff`` still reads the
+  routed databases.
+- ``make signoff`` from a clean checkout. The stages, the target checks, the
+  outline check, the scan shift simulation, the four-state check, the views
+  and the two sign-off runs were each run by hand on the same databases.

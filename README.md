@@ -13,31 +13,29 @@ at 1.125 GHz with 18 SRAM macros, built in two revisions from one source tree:
 **The block is not signed off.** Both revisions of the mended RTL (commit
 `ef5c83c`, section RTL freeze) were laid out from synthesis and routed in
 detail without a marker on the flow of commit `6ef5bd2` (run `pass14`,
-`runs/pass14.rst`). The full `signoff run --record` of the routed base gives
-SIGNOFF FAIL: 24 checks pass, among them bench, equivalence, gate
-simulation, rtl, crossings, DRC, LVS, routing, grid, IR drop (1.26% VDD,
-1.38% VSS) and power. Slack, clocks, electrical and goals miss:
+`runs/pass14.rst`). The full `signoff run --record` gives SIGNOFF FAIL for
+both. On each, 24 checks pass, among them bench, equivalence, gate
+simulation, rtl, crossings, DRC, LVS, routing, grid, IR drop (at most
+1.38%) and power. Slack, clocks, electrical and goals miss:
 
-- Setup misses by 38.5 ps at SS on 146 endpoints (1.1 ns in all), on a
-  context group's write-data select and a walker path. The same database read
-  -2.6 ps on its global routes.
-- Hold misses by 5.7 ps at FF in mission mode and 7.7 ps in shift mode at
-  codeword counter registers, and by 0.1 and 2.1 ps at SS on one scan path.
-- Two codeword counter registers that head or end scan chains sit 50 to
-  64 ps from the mean clock arrival against the 44.4 ps port register skew
-  limit.
-- 14 pins are over the slew limit at SS, on the gated clock nets of two
-  codeword counters and four clock gate enables.
+- Setup misses by 38.5 ps at SS on 146 endpoints (base) and by 70.2 ps on
+  167 (final revision). The same databases read -2.6 and -16.0 ps on their
+  global routes.
+- Hold misses by 5.7 and 13.9 ps at FF in mission mode and by 7.7 and
+  15.9 ps in shift mode, at codeword counter registers, and by up to 5.1 ps
+  at SS and TT on scan paths between counters.
+- Codeword counter registers at the ends of scan chains sit up to 79.9 ps
+  from the mean clock arrival, against the 44.4 ps port register skew limit.
+- 14 and 9 pins are over the slew limit at SS.
 - The sustained rate goal misses (below).
 
-Two of those items (hold at SS, port skew at TT and FF) were not yet in
-`signoff/pending` when the run was made, and one pending row (hold in shift
-mode at TT) no longer had a miss under it, which is why the verdict is FAIL
-rather than OPEN. `signoff/pending` now lists every miss of that run. The
-final revision routes at -70.2 ps setup and -13.9 ps hold on the flow's
-timer, and its cell area has grown to 57.2% of the free core against the
-52% target. The ECO stage, which repairs these last misses on the routed
-database, has not been run on this RTL.
+The verdicts are FAIL rather than OPEN because some of these items were not
+yet in `signoff/pending` when the runs were made, and some rows no longer
+had a miss under them. `signoff/pending` now lists every miss of both runs.
+The routed final revision's cells also fill 57.2% of the free core, against
+the 52% target. The ECO stage, which is to repair these last misses on the
+routed database, repairs the base's estimate to -9.6 ps, but no detailed
+route of its repair has reached a database yet (run `eco-base`).
 
 The sustained rate misses for one-beat grants whose consecutive grants share
 a context bank: 0.566 beats per cycle for flows 0, 4, ..., 252 in turn, and
@@ -142,15 +140,15 @@ stage's repair and trial routes of it (`runs/eco-base.rst`). Runs `pass3` and `p
 | SLVT | at most 25% of cells | routed (target check on `final.odb`): base 19.4% of 172,852 cells, final revision 19.0% of 200,475 | `pass14` |
 | Size | about 50,000 instances (the requirements' estimate); corrected to 160,000 synthesized cells for the final revision, buffers and ties aside, with the lock's ceiling of 320,000 (sign-off bar 1.5 times that) | the sign-off's size check counts 128,754 (base) and 156,768 (final) synthesized cells, buffers and ties aside, and passes both; placed: base 160,276, final 190,414 cells | `pass8` |
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the routed netlists of both revisions | `pass14`, `make scan-sim` |
-| Routing | M2 to M7, no overflow | both revisions of the mended RTL routed in detail without a marker (base 8 iterations in 50 min, final revision 8 in 60 min, at 11 threads, peaks 27.2 and 28.0 GB); the sign-off's routing check passes on the base | `pass14` |
+| Routing | M2 to M7, no overflow | both revisions of the mended RTL routed in detail without a marker (base 8 iterations in 50 min, final revision 8 in 60 min, at 11 threads, peaks 27.2 and 28.0 GB); the sign-off's routing check passes on both | `pass14` |
 | Sign-off run, base | `signoff run` in full, with `--record` | routed base of the mended RTL: SIGNOFF FAIL. Pass: lock, design, size, structure, placement, bench, equiv, coverage, crossings, lvs, rtl, gatesim, grid, drc, macros, power, mutants, parasitics, corners, exceptions, constrained, sdc, ir, routing. Open: electrical, goals. Fail: slack and clocks, on items that were not yet listed or no longer missed (now in `signoff/pending`). N/A: antenna (the kit has no antenna rules), levels, faults, rebuilt, frozen; record wrote 31 figures to `runs/signoff.csv` | `pass14-base` |
-| Sign-off run, final | `signoff run` in full, with `--record` | routed final revision of the mended RTL, run still going when these figures were written: pass so far: lock, size, design, structure, bench, coverage, equiv, crossings, grid, rtl, gatesim, placement, drc, mutants, lvs, power, macros, parasitics, corners; fail: slack and electrical (setup -70.2 ps, hold -15.9 ps at FF, 9 slew pins, all now in `signoff/pending`); not ended: clocks, sdc, exceptions, constrained, ir, routing, goals, record | `pass14-fcs` |
+| Sign-off run, final | `signoff run` in full, with `--record` | routed final revision of the mended RTL: SIGNOFF FAIL. Pass: lock, size, design, structure, bench, coverage, equiv, crossings, grid, rtl, gatesim, placement, drc, mutants, lvs, power, macros, parasitics, corners, exceptions, constrained, sdc, ir, routing. Open: goals. Fail: slack, clocks and electrical, on items that were not yet listed or no longer missed (now in `signoff/pending`). N/A: antenna, levels, faults, rebuilt, frozen; record wrote 31 figures to `runs/signoff.csv` | `pass14-fcs` |
 | Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass on both routed revisions; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass14` |
 | Slew | Liberty and SDC limits | routed (sign-off): base 14 pins over at SS and 7 at TT and FF (worst 0.356 ns against 0.32 ns), on the gated clock nets of two codeword counters and four clock gate enables; final revision 9 at SS and 8 at TT and FF (worst 0.366 ns), on the loads of one placement buffer | `pass14` |
 | Clock slew | 60 ps at TT | both routed revisions of the mended RTL: every clock pin within 60 ps at TT (sign-off), where the routed databases of run `pass6` had 1,058 and 1,216 pins over (up to 201.5 ps); every macro clock pin now has a buffer of its own | `pass14`, `pass6` |
 | DRC | no rule beyond a stock block's | every judged rule passes on both routed revisions (159 of 792 windows) | `pass14` |
-| Power | sign-off on the workload | passes on both routed revisions, base 183.7 mW (an estimate: the macros count only their Liberty and stated power) | `pass14` |
-| Static IR drop | 3% per rail | routed base 1.26% VDD and 1.38% VSS (estimate: the macros count only their Liberty power); earlier final 1.05% and 1.34% | `pass14-base`, `pass6` |
+| Power | sign-off on the workload | passes on both routed revisions: base 183.7 mW, final revision 195.7 mW (estimates: the macros count only their Liberty and stated power) | `pass14` |
+| Static IR drop | 3% per rail | routed base 1.26% VDD and 1.38% VSS, final revision 1.05% and 1.28% (estimates: the macros count only their Liberty power) | `pass14` |
 | LVS | sign-off | passes on both routed revisions (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `pass14` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for both routed revisions of the mended RTL by `make views`, one Liberty model per corner, each from a session of its own, and read back in a top that places the block as a macro: all 744 compared ports within 1.1 ps at both corners on both revisions; `make flow-views-readback-test` shows the read-back failing on a raised arc, a removed pin and a missing view | `pass14` |
 
@@ -255,4 +253,4 @@ needs Debian's `rumur`.
 | `make flow-views-readback-test` | the read-back on altered copies of the base revision's slow views (outside CI) |
 | `make signoff` | both revisions to GDS and views, the outline check on the routed databases, each revision's own checks on its delivered database (targets, port register skew, scan shift, four-state) and `signoff run` on each; every step runs, and the target exits non-zero if any step fails or any revision's verdict is not SIGNOFF PASS |
 
-`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `f087708` with an empty HOME it passed in 70 minutes (4,174 s) beside a 10-thread detailed route and a 6-thread flow run. Run record `ci-time` gives the steps that took this time and the changes that followed. From a clean clone of commit `eb8b892` it passed in 23 minutes (1,357 s) beside a 10-thread detailed route and a 4-thread flow run, and of commit `9f22718`, which has every code change behind the README's figures, in 19 minutes (1,145 s) beside the sign-off run. Commit `8599266`, which has the hold repair and ECO route changes of run `pass12`, passed in 56 minutes (3,369 s), run at a lower priority beside a 12-thread detailed route and a 3-thread global route. Commit `7437b0e`, which adds the skew stage's hold repair, passed in 21 minutes (1,238 s) at a lower priority beside a 12-thread detailed route and a 4-thread tree stage. Commit `65b9e5e`, which adds the macro clock buffers and the views of both modes' constraints, passed in 21 minutes (1,250 s) at a lower priority beside the sign-off run and a 3-thread global route. Commit `54ff645`, which has the four RTL mends, their bench cases and the flow's check fixes, passed in 11 minutes (638 s) beside two 5-thread flow runs. The commit before it, `dc4b534`, failed there in the four-state check, whose Icarus compile did not take the top's assertion until it compiled as SystemVerilog. A run of commit `ff4294b` failed once in the sign-off command's mutant runner, which could not start a bench script (`Text file busy`); the same commands passed before and after it.
+`.ci/run` installs what is missing and calls `make ci`. From a clean clone of commit `f087708` with an empty HOME it passed in 70 minutes (4,174 s) beside a 10-thread detailed route and a 6-thread flow run. Run record `ci-time` gives the steps that took this time and the changes that followed. From a clean clone of commit `eb8b892` it passed in 23 minutes (1,357 s) beside a 10-thread detailed route and a 4-thread flow run, and of commit `9f22718`, which has every code change behind the README's figures, in 19 minutes (1,145 s) beside the sign-off run. Commit `8599266`, which has the hold repair and ECO route changes of run `pass12`, passed in 56 minutes (3,369 s), run at a lower priority beside a 12-thread detailed route and a 3-thread global route. Commit `7437b0e`, which adds the skew stage's hold repair, passed in 21 minutes (1,238 s) at a lower priority beside a 12-thread detailed route and a 4-thread tree stage. Commit `65b9e5e`, which adds the macro clock buffers and the views of both modes' constraints, passed in 21 minutes (1,250 s) at a lower priority beside the sign-off run and a 3-thread global route. Commit `54ff645`, which has the four RTL mends, their bench cases and the flow's check fixes, passed in 11 minutes (638 s) beside two 5-thread flow runs. The commit before it, `dc4b534`, failed there in the four-state check, whose Icarus compile did not take the top's assertion until it compiled as SystemVerilog. Commit `0b997aa`, which has the target check's wire decoder and the ECO repair session behind this README's figures, passed in 12 minutes (690 s) beside the final revision's sign-off run. A run of commit `ff4294b` failed once in the sign-off command's mutant runner, which could not start a bench script (`Text file busy`); the same commands passed before and after it.
