@@ -180,13 +180,14 @@ Clock tree
 ``core_clk`` enters on M5 at the south edge. Two buffers carry it from the
 pin to the middle of the core, where the clock gates hang on a tree of their
 own and the ungated registers on a register tree of nine levels. The macro
-clock pins hang on the nearest leaf of the register tree. ``rng_clk`` feeds
+clock pins each have a buffer of their own on the register tree. ``rng_clk`` feeds
 only the ring node, beside its pin.
 
-The figures below come from the clock tree stage, with placement parasitics
-and the clock wires estimated on M5, at the slow (SS) and fast (FF) corners.
-They are not from a routed database. The insertion delay at the registers at
-each corner on a routed database will be given from the release run.
+The arrivals at the port registers below come from the routed databases of
+run ``pass14``, with extracted parasitics, at the slow (SS) and fast (FF)
+corners. The rows on the ungated registers, the clock gates and the macros
+come from the clock tree stage of run ``pass8``, with placement parasitics,
+and were not measured again on the routed databases.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +197,26 @@ each corner on a routed database will be given from the release run.
      - Base
      - Final
      - Run
+   * - Mean arrival at the ``core_clk`` port registers, SS
+     - 619.5 ps
+     - 559.7 ps
+     - ``pass14``
+   * - Mean arrival at the ``core_clk`` port registers, FF
+     - 381.5 ps
+     - 345.6 ps
+     - ``pass14``
+   * - Mean arrival at the ``rng_clk`` port registers, SS
+     - 146.5 ps
+     - 122.7 ps
+     - ``pass14``
+   * - Mean arrival at the ``rng_clk`` port registers, FF
+     - 83.0 ps
+     - 69.6 ps
+     - ``pass14``
+   * - Clock pins with a slew over 60 ps, TT (sign-off)
+     - 0
+     - 0
+     - ``pass14``
    * - Mean arrival at the ungated registers, SS
      - 594 ps, 8.7 ps standard deviation
      -
@@ -208,33 +229,14 @@ each corner on a routed database will be given from the release run.
      - +20 to +55 ps
      -
      - ``pass8-base``
-   * - Mean arrival at the ``core_clk`` port registers, SS
-     - 569.7 ps
-     - 583.3 ps
-     - ``pass9r``
-   * - Mean arrival at the ``core_clk`` port registers, FF
-     - 352.2 ps
-     - 360.4 ps
-     - ``pass9r``
-   * - Mean arrival at the ``rng_clk`` port registers, SS
-     - 126.4 ps
-     - 115.0 ps
-     - ``pass9r``
-   * - Mean arrival at the ``rng_clk`` port registers, FF
-     - 68.8 ps
-     - 61.0 ps
-     - ``pass9r``
-   * - Register clock pins with a slew over 60 ps, SS
-     - 119
-     -
-     - ``pass9r-base``
 
-Run ``pass9`` rebuilt the tree of run ``pass8`` and gave the same insertion
-figures, and run ``pass9r`` took that tree with the scan chains ordered by
-clock leaf. The port registers of every interface lay within the skew limit
-of the port budgets at both corners in both revisions of run ``pass9r``. The
-port budgets are counted from the mean arrival at the port registers, not
-from the clock pin, so balance the neighbours' clocks against that arrival.
+The port budgets are counted from the mean arrival at the port registers,
+not from the clock pin, so balance the neighbours' clocks against that
+arrival. On the routed databases the registers wired straight to a port lie
+within 25 ps of that mean. The codeword counter registers at the ends of
+scan chains 0 and 4 of the base and chain 1 of the final revision lie 50 to
+80 ps from it, behind their clock gates, so give the scan ports of those
+chains that margin.
 
 Resets
 ~~~~~~
