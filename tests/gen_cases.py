@@ -661,7 +661,42 @@ def run_workload(directory):
             payload = rng.randrange(1, 25)
             run.grant(turn[count % len(turn)], payload, [payload + 8], source=source)
         run.action(STALL_STOP, STALL_LINK, name)
+    faulty_segments(run)
     run.write(directory)
+
+
+def faulty_segments(run):
+    """Measure the rate of one-codeword grants that all fail one way: erased,
+    with a header HCS error, or with a sequence gap, at 1, 2, 4 and 10 beats.
+    Flows 0 to 63 are taken in turn as (k mod 4) * 257 + 4 * (k div 4), so
+    that flow index bits 1:0 and 9:8 change at every grant. Before each window
+    every flow gets one one-beat grant with a correct header and PFV clear,
+    which sets its expected sequence number, so that it hunts. Grants of the
+    window's kind then fill the link's 128 credits before the window opens,
+    so that the window reads the steady rate. No grant of a window opens a
+    frame."""
+    rng = run.rng
+    flows = [(k % 4) * 257 + 4 * (k // 4) for k in range(64)]
+    source = random_frames(32, 200)
+    kinds = {
+        "erased": lambda: {"fails": {0}},
+        "hcs": lambda: {"hcs_flip": 1 << rng.randrange(16)},
+        "gap": lambda: {"seq_skip": rng.randrange(2, 102)},
+    }
+    for kind, options in kinds.items():
+        for beats in (1, 2, 4, 10):
+            for flow in flows:
+                payload = rng.randrange(17, 25)
+                run.grant(flow, payload, [payload + 8], pfv_override=False, source=source)
+            name = "stall_cycles_%s_%d" % (kind, beats)
+            lead = (160 + beats - 1) // beats
+            for count in range(lead + 64):
+                if count == lead:
+                    run.action(STALL_START, 0, name)
+                size = 32 * beats - rng.randrange(8)
+                run.grant(flows[count % len(flows)], size - 8, [size], pfv_override=False,
+                          source=source, **options())
+            run.action(STALL_STOP, STALL_LINK, name)
 
 
 def run_erasure(directory):
