@@ -343,11 +343,49 @@ more beats than their bytes require, because a 32-byte word of output that
 holds more than one frame start or end leaves as several beats (see Segment
 end).
 
-One-beat grants keep one beat per cycle only while consecutive grants fall in
-different context banks. The contexts lie in four banks selected by flow index
-bits 1:0, so flows whose indices are equal modulo 4 share a bank (flows 0, 4, 8
-and so on share bank 0). Consecutive one-beat grants in one bank run below one
-beat per cycle.
+The link keeps one beat per cycle only for segments that are good and pass
+the walker's entry check, and, for one-beat grants, only while consecutive
+grants fall in different context banks. The contexts lie in four banks
+selected by flow index bits 1:0, so flows whose indices are equal modulo 4
+share a bank (flows 0, 4, 8 and so on share bank 0). Consecutive one-beat
+grants in one bank run below one beat per cycle.
+
+Faulty segments take more cycles than their beats, and the link then waits
+for credits:
+
+- An erased segment, or one whose segment header fails its HCS, takes at
+  least three cycles, so grants of one and two beats run below one beat per
+  cycle.
+- A segment that fails the walker's entry check takes three cycles more than
+  its beats, at every size. A sequence gap fails it, and so do a SID mismatch
+  and a pointer mismatch of a grant that follows its own flow's grant.
+
+The testbench measures the rate over 64 one-codeword grants of one kind,
+with flows whose bank changes at every grant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grant
+     - Erased
+     - Header error
+     - Sequence gap
+   * - 1 beat
+     - 0.315 beats per cycle
+     - 0.333
+     - 0.250
+   * - 2 beats
+     - 0.667
+     - 0.667
+     - 0.400
+   * - 4 beats
+     - 1.000
+     - 1.000
+     - 0.571
+   * - 10 beats
+     - 1.000
+     - 1.000
+     - 0.769
 
 Frame reassembly
 ----------------

@@ -237,10 +237,12 @@ link for 1,111 cycles in 10,000 grants: the group's reservation count reached
 for none. Each group carries only its used bits (104, 81 and 36) through its
 FIFO and queue.
 
-Grants of two beats or more run at one beat per cycle with any mix of flows,
-because each macro then sees at most one read and one write every two cycles.
-One-beat grants run at full rate while consecutive grants fall in different
-banks, and are correct for any mix.
+Each macro sees at most one read and one write every two cycles in grants of
+two beats or more, so the context store holds one beat per cycle there with
+any mix of flows. One-beat grants run at full rate while consecutive grants
+fall in different banks, and are correct for any mix. The block's rate also
+depends on the frame walker, which starts only good segments that pass their
+entry check without a lost cycle (Frame walker).
 
 A flow set-up from the ring enters the staging reader at a grant boundary as a
 grant without data, takes the same path, and each unit applies the set-up
@@ -282,7 +284,22 @@ Erasure and pointer reload take effect in the same cycle.
 The walker keeps its input beats in place in five clock-gated slots read by
 one-hot pointers, so the late decision to advance drives pointers and not
 data, and it takes each queued segment's context a few cycles ahead of its
-entry, which costs no cycle at a segment boundary.
+entry. For a good segment that passes its entry check this costs no cycle at
+the segment boundary. Other segments cost cycles:
+
+- A segment of another class (erased, header error, set-up) enters the slow
+  phase at its boundary. There it waits until the previous segment's context
+  has been written back and loads the segment from its record; it then
+  discards the segment's payload, or aborts the flow's open frame. An erased
+  or header-error grant therefore takes at least three cycles.
+- A good segment whose entry check fails (a sequence gap, a SID mismatch, or
+  a pointer mismatch of a start in the same flow) has been started on the
+  guess that it passes. Its first cycle is cancelled, and the walker rewinds
+  and loads it through the slow phase, which costs three cycles more than
+  its beats.
+
+The testbench's ``workload`` run measures both (Verification), and the
+interface specification gives the rates.
 
 The header check starts beside the step, from the same position register. The
 header is shifted to byte 0, the bytes beyond the header length are masked to
@@ -679,10 +696,13 @@ expected ones, and checks the beat rules on every transfer.
    * - ``workload``
      - Frames of 32 bytes to 16 kB in realistic grants, ready always high,
        failing on any stall; then 4,000 one-beat grants over flows 0, 4, ...,
-       252 in turn (one bank) and 4,000 over 64 random flows in turn, each
-       window printing its beats per cycle and cycles without a credit;
-       ``FIGURE link_stall_cycles`` is the sum of the three windows' stall
-       cycles; the activity run for power
+       252 in turn (one bank) and 4,000 over 64 random flows in turn; then
+       windows of 64 one-codeword grants, erased, with a header HCS error or
+       with a sequence gap, at 1, 2, 4 and 10 beats, over flows whose bank
+       changes at every grant, each behind enough grants of its kind to fill
+       the 128 credits; each window prints its beats per cycle and cycles
+       without a credit, and ``FIGURE link_stall_cycles`` is the sum of all
+       measured windows' stall cycles; the activity run for power
    * - ``erasure``
      - Failed codewords first, middle, last and in a row, resume at the next
        pointer field; MAC headers cut by a failed codeword, which leave no

@@ -37,10 +37,33 @@ the 52% target. The ECO stage, which is to repair these last misses on the
 routed database, repairs the base's estimate to -9.6 ps, but no detailed
 route of its repair has reached a database yet (run `eco-base`).
 
-The sustained rate misses for one-beat grants whose consecutive grants share
-a context bank: 0.566 beats per cycle for flows 0, 4, ..., 252 in turn, and
-0.974 for 64 random flows (bench run `workload`). Every other workload keeps
-one beat per cycle.
+The sustained rate misses in two cases (bench run `workload` of commit
+`4ab521e`, RTL of `ef5c83c`, both revisions alike):
+
+- One-beat grants whose consecutive grants share a context bank: 0.566 beats
+  per cycle for flows 0, 4, ..., 252 in turn, and 0.974 for 64 random flows.
+- Segments that the frame walker does not start on its fast path. An erased
+  segment, or one whose header fails its HCS, waits for the previous
+  segment's write-back and loads its context from its record, so its grant
+  takes at least three cycles. A segment whose entry check fails, such as a
+  sequence gap, is started, cancelled and loaded again, so its grant takes
+  three cycles more than its beats. Measured in steady state over 64 grants
+  of one codeword, flows whose bank changes at every grant:
+
+  | Grant | Erased | Header error | Sequence gap |
+  |---|---|---|---|
+  | 1 beat | 3.17 cycles (0.315 beats per cycle) | 3.00 (0.333) | 4.00 (0.250) |
+  | 2 beats | 3.00 (0.667) | 3.00 (0.667) | 5.00 (0.400) |
+  | 4 beats | 4.00 (1.000) | 4.00 (1.000) | 7.00 (0.571) |
+  | 10 beats | 10.00 (1.000) | 10.00 (1.000) | 13.00 (0.769) |
+
+  A SID mismatch and a pointer mismatch of a same-flow start take the same
+  path in the RTL as a sequence gap; the bench does not measure them.
+
+One beat per cycle holds for segments that are good and pass their entry
+check, in grants of two beats or more with any mix of flows and in one-beat
+grants whose bank changes at every grant. Of the faulty segments measured,
+only erased and header-error grants of four and ten beats keep it.
 
 ## RTL freeze
 
@@ -125,7 +148,7 @@ stage's repair and trial routes of it (`runs/eco-base.rst`). Runs `pass3` and `p
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Sustained rate | one beat per cycle, `link_stall_cycles` 0 | misses: 3,179 cycles without a credit (RTL of `ef5c83c`, both revisions). One-beat grants whose consecutive grants share a context bank run at 0.566 beats per cycle for flows 0, 4, ..., 252 in turn (4,000 grants, 3,071 cycles without a credit) and at 0.974 for 64 random flows in turn (108 cycles). The rate holds while consecutive one-beat grants fall in different banks (flow index bits 1:0): the realistic workload, one-beat grants whose bank changes every grant, two-beat grants in one bank and the 33/79-byte carry case stall 0 cycles | bench `workload`, `bank_stress`, `two_beat_56`; pending row `usr:goals:bench_link_stall_cycles` |
+| Sustained rate | one beat per cycle, `link_stall_cycles` 0 | misses: 4,342 cycles without a credit (RTL of `ef5c83c`, bench of `4ab521e`, both revisions). One-beat grants whose consecutive grants share a context bank run at 0.566 beats per cycle for flows 0, 4, ..., 252 in turn (4,000 grants, 3,071 cycles without a credit) and at 0.974 for 64 random flows in turn (108 cycles). Grants of faulty segments, 64 of one codeword in each window, with flows whose bank changes every grant: erased 0.315, 0.667, 1.000 and 1.000 beats per cycle at 1, 2, 4 and 10 beats; header error 0.333, 0.667, 1.000 and 1.000; sequence gap 0.250, 0.400, 0.571 and 0.769 (1,163 cycles without a credit in all). The rate holds for good segments that pass their entry check, while consecutive one-beat grants fall in different banks (flow index bits 1:0): the realistic workload, one-beat grants whose bank changes every grant, two-beat grants in one bank and the 33/79-byte carry case stall 0 cycles | bench `workload`, `bank_stress`, `two_beat_56`; pending row `usr:goals:bench_link_stall_cycles` |
 | Erasure resume | resume at the next pointer field | checked per frame | bench `erasure`, `core_reset` |
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each (RTL of `54ff645`) | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 19 of 20, final 30 of 30 and 18 of 20 (RTL of `54ff645`); the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
@@ -147,7 +170,7 @@ stage's repair and trial routes of it (`runs/eco-base.rst`). Runs `pass3` and `p
 | Slew | Liberty and SDC limits | routed (sign-off): base 14 pins over at SS and 7 at TT and FF (worst 0.356 ns against 0.32 ns), on the gated clock nets of two codeword counters and four clock gate enables; final revision 9 at SS and 8 at TT and FF (worst 0.366 ns), on the loads of one placement buffer | `pass14` |
 | Clock slew | 60 ps at TT | both routed revisions of the mended RTL: every clock pin within 60 ps at TT (sign-off), where the routed databases of run `pass6` had 1,058 and 1,216 pins over (up to 201.5 ps); every macro clock pin now has a buffer of its own | `pass14`, `pass6` |
 | DRC | no rule beyond a stock block's | every judged rule passes on both routed revisions (159 of 792 windows) | `pass14` |
-| Power | sign-off on the workload | passes on both routed revisions: base 183.7 mW, final revision 195.7 mW (estimates: the macros count only their Liberty and stated power) | `pass14` |
+| Power | sign-off on the workload | passes on both routed revisions: base 183.7 mW, final revision 195.7 mW (estimates: the macros count only their Liberty and stated power), on the activity of the workload run before commit `4ab521e` added its faulty-segment windows | `pass14` |
 | Static IR drop | 3% per rail | routed base 1.26% VDD and 1.38% VSS, final revision 1.05% and 1.28% (estimates: the macros count only their Liberty power) | `pass14` |
 | LVS | sign-off | passes on both routed revisions (metal and vias traced to the cells' pins, since the kit has no LVS deck) | `pass14` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for both routed revisions of the mended RTL by `make views`, one Liberty model per corner, each from a session of its own, and read back in a top that places the block as a macro: all 744 compared ports within 1.1 ps at both corners on both revisions; `make flow-views-readback-test` shows the read-back failing on a raised arc, a removed pin and a missing view | `pass14` |
@@ -207,9 +230,13 @@ Open (also in `signoff/pending`):
   against the 52% that set the outline; it placed at 51.8%.
 - Sustained rate: one-beat grants whose consecutive grants share a context
   bank run below one beat per cycle (0.566 beats per cycle for flows 0, 4,
-  ..., 252 in turn, 0.974 for 64 random flows), which the interface
-  specification states. Restoring the rate would change the context store's
-  banking and needs a design review.
+  ..., 252 in turn, 0.974 for 64 random flows), and so do grants of erased
+  and header-error segments of one and two beats (0.315 to 0.667) and grants
+  with a sequence gap at every size measured (0.250 at one beat to 0.769 at
+  ten). The interface specification states both. Restoring the rate would
+  change the context store's banking and the frame walker's start of a
+  segment, and each needs a design review. No mend has been tried for the
+  faulty segments.
 - The release: `make signoff` has not been run from a clean checkout, and
   1.0 is not released or tagged.
 - Weaknesses found and not yet mended: the project's port register skew
