@@ -757,7 +757,8 @@ SID mismatches, idle gaps and header errors run against mutated copies.
 When the walker starts a segment of its own flow from idle, its registered
 header distance equals the distance it would hand on at a segment end, so
 ``next_at_head`` stuck at 0 in ``own_dist`` selects the same value. With
-``cut_now`` stuck at 0 in the logic of ``nx_pdu`` (final revision), a header
+``cut_now`` stuck at 0 in the logic of ``nx_pdu`` (final revision, and the
+base in runs whose proof did not end in time), a header
 that the segment end cuts leaves the PDU flag set. Its PDU start lies past
 that end, so no beat reads the flag before the segment end clears it.
 

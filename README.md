@@ -115,7 +115,7 @@ Commit `24ddd0d` removes `usr_fifo`, which no module instantiated.
 
 Figures come from the runs named beside them (records and the run table in
 `runs/`). Bench, mutant and coverage figures are from the RTL and bench of
-commit `54ff645`, run with `signoff run --only lock,design,bench,mutants,coverage`
+commit `3f5397d`, run with `signoff run --only lock,design,bench,mutants,coverage`
 on each revision in CI. Run `pass6` is the RTL of commit `2c41ef6` on the flow of
 commit `d7b702c`, built from synthesis through detailed routing, GDS, views
 and the full sign-off for both revisions (`runs/pass6.rst`). Run `hcs-base`
@@ -150,9 +150,9 @@ stage's repair and trial routes of it (`runs/eco-base.rst`). Runs `pass3` and `p
 |---|---|---|---|
 | Sustained rate | one beat per cycle, `link_stall_cycles` 0 | misses: 4,342 cycles without a credit (RTL of `ef5c83c`, bench of `4ab521e`, both revisions). One-beat grants whose consecutive grants share a context bank run at 0.566 beats per cycle for flows 0, 4, ..., 252 in turn (4,000 grants, 3,071 cycles without a credit) and at 0.974 for 64 random flows in turn (108 cycles). Grants of faulty segments, 64 of one codeword in each window, with flows whose bank changes every grant: erased 0.315, 0.667, 1.000 and 1.000 beats per cycle at 1, 2, 4 and 10 beats; header error 0.333, 0.667, 1.000 and 1.000; sequence gap 0.250, 0.400, 0.571 and 0.769 (1,163 cycles without a credit in all). The rate holds for good segments that pass their entry check, while consecutive one-beat grants fall in different banks (flow index bits 1:0): the realistic workload, one-beat grants whose bank changes every grant, two-beat grants in one bank and the 33/79-byte carry case stall 0 cycles | bench `workload`, `bank_stress`, `two_beat_56`; pending row `usr:goals:bench_link_stall_cycles` |
 | Erasure resume | resume at the next pointer field | checked per frame | bench `erasure`, `core_reset` |
-| Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each (RTL of `54ff645`) | `make bench` |
-| Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 19 of 20, final 30 of 30 and 18 of 20 (RTL of `54ff645`); the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | base 98.3% and 98.2%, final 99.3% and 99.4% (RTL of `54ff645`) | `signoff run --only coverage` |
+| Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each, 6.2 and 6.8 s of simulation (RTL of `ef5c83c`, bench of `3f5397d`) | `make bench` |
+| Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 18 of 20, final 30 of 30 and 18 of 20 (CI of `3f5397d`). The base's new control survivor, `cut_now` stuck at 0 in the logic of `nx_pdu`, was proved equivalent in the CI of `0b997aa` and left undecided in this one, which ran beside two layout jobs; the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | base 98.3% and 98.2%, final 99.3% and 99.4% (CI of `3f5397d`) | `signoff run --only coverage` |
 | Core clock | 888.889 ps at SS, 25 ps setup uncertainty | mended RTL, routed (sign-off): base -38.5 ps on 146 endpoints, -1.1 ns in all; final revision -70.2 ps on 167 endpoints, -2.3 ns. On the global routes after the skew stage (flow's timer): base -2.6 ps, final -16.0 ps. Earlier routed bases: -35.8 ps (RTL of `3082cfc`), -57.4 ps (RTL of `a41de9c`), -255.0 ps and final -366.2 ps (RTL of `2c41ef6`) | `pass14`, `pass13`, `pass11`, `pass6` |
 | Hold | 8 ps uncertainty | mended RTL, routed (sign-off): base -5.7 ps at FF in mission mode (14 endpoints) and -7.7 ps in shift mode (64), on codeword counter sums into their count registers, and -0.1 and -2.1 ps at SS on one scan path between two counters; final revision -13.9 and -15.9 ps at FF (22 and 32 endpoints) on the same class, and up to -5.1 ps at SS and TT on scan paths between counters | `pass14` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
