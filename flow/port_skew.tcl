@@ -51,6 +51,26 @@ set interfaces {
     link   core_clk {dl_vld dl_data[*] dl_sog dl_eocw dl_eog dl_bytes[*] dl_pass dl_chan[*] dl_sid[*] dl_flow[*]} {dl_credit dl_ready}
     stream core_clk {pb_tready} {pb_tvalid pb_tdata[*] pb_tkeep[*] pb_tlast pb_tuser[*]}
     ring   rng_clk  {rng_in_vld rng_in_flit[*]} {rng_out_vld rng_out_flit[*]}
+    scan   core_clk {} {}
+}
+
+# Scan chain ends
+# In mission mode the sign-off takes scan_in and scan_out as ports as well, so the first and last
+# cell of each chain are port registers. Case analysis turns their scan paths off, so they are
+# found by tracing the chains.
+source [file dirname [info script]]/scan_reorder.tcl
+proc scan_end_pins {} {
+    set ends {}
+    for {set index 0} {$index < 16} {incr index} {
+        set cells [scan_chain_cells $index]
+        if {![llength $cells]} {
+            error "USR skew: scan chain $index has no cells"
+        }
+        foreach cell [list [lindex $cells 0] [lindex $cells end]] {
+            lappend ends [get_pins "[$cell getName]/CLK"]
+        }
+    }
+    return [clock_pins_of $ends]
 }
 
 # Compare each register with the mean
@@ -59,14 +79,18 @@ set report [open $reports/port_skew.rpt w]
 puts $report [format "%-7s %-9s %-6s %9s %9s %9s %9s %9s %9s  %s" interface clock corner registers mean_ps min_ps max_ps worst_ps limit_ps verdict]
 set failures 0
 foreach {interface clock inputs outputs} $interfaces {
-    set ends {}
-    foreach path_end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        lappend ends [get_property $path_end endpoint]
+    if {$interface eq "scan"} {
+        set pins [scan_end_pins]
+    } else {
+        set ends {}
+        foreach path_end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            lappend ends [get_property $path_end endpoint]
+        }
+        foreach path_end [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            lappend ends [get_property $path_end startpoint]
+        }
+        set pins [clock_pins_of $ends]
     }
-    foreach path_end [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        lappend ends [get_property $path_end startpoint]
-    }
-    set pins [clock_pins_of $ends]
     set period [get_property [get_clocks $clock] period]
     set limit [expr {max(0.05 * $period, 30.0)}]
     foreach corner {slow fast} {
