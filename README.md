@@ -239,10 +239,13 @@ Open (also in `signoff/pending`):
   faulty segments.
 - The release: `make signoff` has not been run from a clean checkout, and
   1.0 is not released or tagged.
-- Weaknesses found and not yet mended: the project's port register skew
-  script takes only registers wired straight to a port, so it misses the
-  scan chain ends that the sign-off counts. The reset copies' crossing is
+- Weaknesses found and not yet mended: the reset copies' crossing is
   listed as scheme `other`, so the crossings check takes it on its reason.
+  The project's port register skew script (`flow/port_skew.tcl`) traces the
+  scan chain ends as a fourth interface since commit `ff6d990`; before, it
+  took only registers wired straight to a port and missed them. On the
+  routed base of run `pass14` it now reads the chain ends over the limit
+  (50.1 ps at SS, 64.3 ps at FF), as the sign-off does, and exits 1.
 
 ## Layout of the repository
 
