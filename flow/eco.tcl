@@ -25,11 +25,10 @@ proc report_slack {label} {
 remove_fillers
 
 # Time the extracted routes
-# The extracted parasitics replace the placement estimates on every routed net. A net that
-# repair_design changes is estimated again from its placement, and one that repair_timing changes
-# from its incremental global route, since that command takes the global routes on a routed
-# database. Global-route estimates are not read for the whole block, because with them
-# repair_design stopped at once with RSZ-0074 (a global route that reached 1 of a net's 2 pins).
+# The extracted parasitics replace the placement estimates on every routed net. A net that a
+# repair changes is estimated again from its placement. Global-route estimates are not read for
+# the whole block, because with them repair_design stopped at once with RSZ-0074 (a global route
+# that reached 1 of a net's 2 pins).
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -65,11 +64,41 @@ foreach net [$block getNets] {
 }
 
 # Repair on the routed design
-# Incremental global routing is opened on the routed database without a full global route and
-# stays open to the legalization, so that only the nets the repair changes get new guides and
-# every other net keeps the guides that match its detailed wires.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
+# The repair runs without incremental global routing, and the nets it changes are timed from
+# their placement. With incremental routing opened on the routed database, repair_timing stopped
+# with GRT-0703 (no segment that connects to the pin position) on both routed databases of run
+# pass14 once it took every violating endpoint or a setup margin; it had run through only with 5%
+# of the endpoints and no margin. The routing session gives every net a new global route
+# (flow/eco_route.tcl).
+
+# Move scan chain ends near the mean clock arrival
+# The sign-off holds chain ends to the port register skew limit (flow/scan_ends.tcl). An end more
+# than 30 ps from the mean changes place with the nearest cell of its chain within 15 ps, at both
+# corners; the new scan paths get their hold repair below.
+source [file dirname [info script]]/scan_reorder.tcl
+source [file dirname [info script]]/scan_ends.tcl
+if {[place_scan_chain_ends 16 30.0 15.0]} {
+    # The reconnected nets still carry the parasitics of their old pins, and repair_design stops
+    # with EST-0104 while the estimator holds them as invalid. Their wires are removed, and the
+    # block is estimated and extracted again, so that they are timed from placement until routed.
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "USR eco: wires of $cleared reconnected nets removed"
+    estimate_parasitics -placement
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/eco_routed.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/eco_routed.spef
+    }
+}
+report_slack "chain ends moved"
 # Repair slew and load with the scan controls freed
 # Held at 0 by case analysis, scan_en and scan_mode carry no slew in the timer, so the repair
 # left their trees alone, while the sign-off of run pass4-base found 1.7 ns at the scan_mode
@@ -79,19 +108,24 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_slack "design repaired"
 
+
 # Repair setup
-# The same bounds as after the clock tree, since the rest of the misses lie in logic depth.
-repair_timing -setup -repair_tns 5 -max_iterations 100 -skip_last_gasp -verbose
+# Every violating endpoint is taken: with the 5% of the tree stage, the routed base of run pass14
+# kept 139 of its 146 endpoints and ended at -9.6 ps. The margin of 2 ps covers the difference
+# between this timer and the sign-off, which read the same worst slack on that database.
+repair_timing -setup -repair_tns 100 -setup_margin 2 -max_iterations 100 -skip_last_gasp -verbose
 report_slack "setup repaired"
 
 # Repair hold in mission and shift modes
-# The routes are extracted here, so hold is repaired to the constraints' uncertainty alone, and no
-# delay cell may take a path below zero setup slack, as after the clock tree.
+# The routes are extracted here, and no delay cell may take a path below zero setup slack, as
+# after the clock tree. The margin of 3 ps is for the typical corner, which this session does not
+# load: on the routed final revision of run pass14 the sign-off read scan paths between codeword
+# counters 1.8 ps worse at TT than at SS.
 set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0 -verbose
+repair_timing -hold -hold_margin 3 -verbose
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 0 -verbose
+repair_timing -hold -hold_margin 3 -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_dont_use $delay_cells
 
@@ -102,9 +136,9 @@ set_dont_use $delay_cells
 # With the delay cells barred again, a second pass in each mode uses plain buffers: on that
 # database it repaired all 195 endpoints under zero with 185 buffers, and setup did not change
 # (runs/pass12/hold_buffers.tcl).
-repair_timing -hold -hold_margin 0 -verbose
+repair_timing -hold -hold_margin 3 -verbose
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 0 -verbose
+repair_timing -hold -hold_margin 3 -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_slack "hold repaired"
 
@@ -158,9 +192,7 @@ foreach net [$block getNets] {
 }
 puts "USR eco: $unrouted nets unrouted for the repair"
 
-# Route the changed nets globally
-# The incremental global route gives new guides to the changed nets alone. The detailed route
-# runs in a session of its own (flow/eco_route.tcl), because in this one, with the extracted
-# parasitics and the timer loaded, it grew to 34 GB and was stopped by the kernel.
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# The routes are made in a session of its own (flow/eco_route.tcl), because in this one, with the
+# extracted parasitics and the timer loaded, the detailed router grew to 34 GB and was stopped by
+# the kernel.
 stage_done eco_repaired

@@ -9,9 +9,8 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Route every net again
-# The repair session gives new guides to the changed nets alone, but the detailed router takes
-# up every regular net again however few have changed. Left with their wires on the routed base,
-# the unchanged nets took it to 22 GB at a fifth of its first iteration, close to the 27.5 GB peak
+# The detailed router takes up every regular net again however few have changed. Left with their
+# wires on the routed base, the unchanged nets took it to 22 GB at a fifth of its first iteration, close to the 27.5 GB peak
 # of the full route of run pass13. The detailed wires of every signal net are therefore removed,
 # and the block is routed in detail as in the routing stage.
 set destroyed 0
@@ -21,6 +20,12 @@ foreach net [$block getNets] {
     incr destroyed
 }
 puts "USR eco: detailed wires of $destroyed nets removed"
+
+# Route every net globally again
+# The repair session changes nets without incremental global routing, so the stored guides no
+# longer fit them. The global route is that of the routing stage.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $reports/eco_congestion.rpt -congestion_iterations 30 -verbose
 set route_options [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log \
     -drc_report_iter_step 5 -verbose 1 \
     -droute_end_iter [expr {[info exists ::env(USR_DROUTE_END_ITER)] ? $::env(USR_DROUTE_END_ITER) : 30}]]

@@ -93,7 +93,7 @@ $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_ROOT)/flow/d
 	$(call flow_stage,$*,detail_route)
 
 # Timing repair on the routed database
-$(FLOW_BUILD)/%/eco_repaired.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_ROOT)/flow/eco.tcl
+$(FLOW_BUILD)/%/eco_repaired.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/scan_ends.tcl $(FLOW_ROOT)/flow/scan_reorder.tcl
 	$(call flow_stage,$*,eco)
 
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/eco_repaired.odb $(FLOW_ROOT)/flow/eco_route.tcl
