@@ -8,11 +8,34 @@ set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Route every net again
+# Route the changed nets globally
+# The repair session unwires every net whose pins changed or moved and opens no incremental global
+# routing (flow/eco.tcl). Here incremental global routing is opened on the stored guides, each
+# unwired net is marked as changed by taking one of its pins off and on again, and only those nets
+# get new guides; every other net keeps the guide of the routing stage. A new global route of
+# every net moved the routed base from +0.7 to -23.6 ps of setup and hold at FF from +1.3 to
+# -27.8 ps (run eco14-base), since the clock nets and every other net took new routes.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr changed
+}
+puts "USR eco: $changed unwired nets marked for global routing"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Route every net again in detail
 # The detailed router takes up every regular net again however few have changed. Left with their
-# wires on the routed base, the unchanged nets took it to 22 GB at a fifth of its first iteration, close to the 27.5 GB peak
-# of the full route of run pass13. The detailed wires of every signal net are therefore removed,
-# and the block is routed in detail as in the routing stage.
+# wires on the routed base, the unchanged nets took it to 22 GB at a fifth of its first iteration,
+# close to the 27.5 GB peak of the full route of run pass13, and with them kept on a later repair
+# it counted 3,293,352 markers at 30% (run eco-base). The detailed wires of every signal net are
+# therefore removed, and the block is routed in detail from the guides.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -20,12 +43,6 @@ foreach net [$block getNets] {
     incr destroyed
 }
 puts "USR eco: detailed wires of $destroyed nets removed"
-
-# Route every net globally again
-# The repair session changes nets without incremental global routing, so the stored guides no
-# longer fit them. The global route is that of the routing stage.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $reports/eco_congestion.rpt -congestion_iterations 30 -verbose
 set route_options [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log \
     -drc_report_iter_step 5 -verbose 1 \
     -droute_end_iter [expr {[info exists ::env(USR_DROUTE_END_ITER)] ? $::env(USR_DROUTE_END_ITER) : 30}]]
