@@ -99,10 +99,11 @@ $(FLOW_BUILD)/%/eco_repaired.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_ROOT)/flow/ec
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/eco_repaired.odb $(FLOW_ROOT)/flow/eco_route.tcl
 	$(call flow_stage,$*,eco_route)
 
-# USR_ECO=0 leaves the ECO stage out, and the final stage then reads the routed database.
-# It is the default, because the ECO stage has not yet run to its end on a routed database, and
-# runs pass6 and pass7 were finished without it; USR_ECO=1 puts it in.
-USR_ECO ?= 0
+# The final stage reads the ECO stage's database. On the routed base of run pass14 the stage took
+# setup from -38.5 to -21.9 ps, hold at FF from -5.7 to 0.0 ps and the scan chain ends within the
+# port register skew limit, without a router marker (run eco14-base). USR_ECO=0 leaves the stage
+# out, and the final stage then reads the routed database, as runs pass6 to pass14 did.
+USR_ECO ?= 1
 FLOW_FINAL_INPUT = $(if $(filter 1,$(USR_ECO)),eco,route)
 
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$(FLOW_FINAL_INPUT).odb $(FLOW_ROOT)/flow/final.tcl

@@ -8,7 +8,7 @@ them to the packet buffer on a 256-bit AXI4-Stream. It is one flat ASAP7 block
 at 1.125 GHz with 18 SRAM macros, built in two revisions from one source tree:
 `base`, and `fcs`, which adds an Ethernet FCS check on every packet PDU.
 
-![Base revision of the mended RTL, routed in detail (run pass14-base)](runs/pass14-base-routed.png)
+![Base revision of the mended RTL after the ECO stage, routed in detail (run eco14-base)](runs/eco14-base-routed.png)
 
 **The block is not signed off.** Both revisions of the mended RTL (commit
 `ef5c83c`, section RTL freeze) were laid out from synthesis and routed in
@@ -33,9 +33,28 @@ The verdicts are FAIL rather than OPEN because some of these items were not
 yet in `signoff/pending` when the runs were made, and some rows no longer
 had a miss under them. `signoff/pending` now lists every miss of both runs.
 The routed final revision's cells also fill 57.2% of the free core, against
-the 52% target. The ECO stage, which is to repair these last misses on the
-routed database, repairs the base's estimate to -9.6 ps, but no detailed
-route of its repair has reached a database yet (run `eco-base`).
+the 52% target.
+
+The ECO stage (commits `a1da206` and `627fd69`, run `eco14`,
+`runs/eco14.rst`) has now run to a routed database on the base. It moves
+the scan chain ends that sat late onto registers near the mean clock
+arrival, repairs setup and hold on the extracted routes, and routes the
+block again in detail from the routing stage's guides, with new guides for
+the repaired nets alone. The routed base then has no router marker or
+antenna violation, and the final stage reads (flow's timer, run
+`eco14-base`):
+
+- setup -21.9 ps at SS (TNS -0.5 ns), against -38.5 ps before the stage;
+  the worst path is the packer's open flag into its write-back data, whose
+  new wires the repair had timed from placement;
+- hold +4.7 ps at SS and 0.0 ps at FF, against -5.7 ps at FF;
+- every interface within the port register skew limit, the scan chain ends
+  at 23.8 ps at SS and 25.2 ps at FF, against 50.1 and 64.3 ps.
+
+The sign-off has not judged this database yet.
+
+The final revision's repair reads -8.4 ps of setup and +1.7 ps of hold on its
+estimate; its route has not reached a database yet.
 
 The sustained rate misses in two cases (bench run `workload` of commit
 `4ab521e`, RTL of `ef5c83c`, both revisions alike):
@@ -143,8 +162,11 @@ final revision again and takes it through its tree (`pass13-fcs`,
 and judges both by the full sign-off with `--record` (`runs/pass14.rst`). The
 target checks of the routed databases ran with commit `0a879ab`. Run
 `eco-base` takes a copy of the routed base of run `pass14` through the ECO
-stage's repair and trial routes of it (`runs/eco-base.rst`). Runs `pass3` and `pass4` are the frozen RTL (`runs/pass3.rst`,
-`runs/pass4.rst`).
+stage's repair and trial routes of it (`runs/eco-base.rst`). Run `eco14`
+takes both routed databases of run `pass14` through the ECO stage of commits
+`a1da206` and `627fd69`, and the base on through the final stage
+(`runs/eco14.rst`). Runs `pass3` and `pass4` are the frozen RTL
+(`runs/pass3.rst`, `runs/pass4.rst`).
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
@@ -153,10 +175,10 @@ stage's repair and trial routes of it (`runs/eco-base.rst`). Runs `pass3` and `p
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each, 6.2 and 6.8 s of simulation (RTL of `ef5c83c`, bench of `3f5397d`) | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 18 of 20, final 30 of 30 and 18 of 20 (CI of `3f5397d`). The base's new control survivor, `cut_now` stuck at 0 in the logic of `nx_pdu`, was proved equivalent in the CI of `0b997aa` and left undecided in this one, which ran beside two layout jobs; the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | base 98.3% and 98.2%, final 99.3% and 99.4% (CI of `3f5397d`) | `signoff run --only coverage` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | mended RTL, routed (sign-off): base -38.5 ps on 146 endpoints, -1.1 ns in all; final revision -70.2 ps on 167 endpoints, -2.3 ns. On the global routes after the skew stage (flow's timer): base -2.6 ps, final -16.0 ps. Earlier routed bases: -35.8 ps (RTL of `3082cfc`), -57.4 ps (RTL of `a41de9c`), -255.0 ps and final -366.2 ps (RTL of `2c41ef6`) | `pass14`, `pass13`, `pass11`, `pass6` |
-| Hold | 8 ps uncertainty | mended RTL, routed (sign-off): base -5.7 ps at FF in mission mode (14 endpoints) and -7.7 ps in shift mode (64), on codeword counter sums into their count registers, and -0.1 and -2.1 ps at SS on one scan path between two counters; final revision -13.9 and -15.9 ps at FF (22 and 32 endpoints) on the same class, and up to -5.1 ps at SS and TT on scan paths between counters | `pass14` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | mended RTL after the ECO stage, routed (final stage, flow's timer): base -21.9 ps, TNS -0.5 ns (`eco14-base`). Routed (sign-off): base -38.5 ps on 146 endpoints, -1.1 ns in all; final revision -70.2 ps on 167 endpoints, -2.3 ns. On the global routes after the skew stage (flow's timer): base -2.6 ps, final -16.0 ps. Earlier routed bases: -35.8 ps (RTL of `3082cfc`), -57.4 ps (RTL of `a41de9c`), -255.0 ps and final -366.2 ps (RTL of `2c41ef6`) | `eco14`, `pass14`, `pass13`, `pass11`, `pass6` |
+| Hold | 8 ps uncertainty | mended RTL after the ECO stage, routed (final stage, flow's timer): base +4.7 ps at SS and 0.0 ps at FF in mission mode (`eco14-base`). Routed (sign-off): base -5.7 ps at FF in mission mode (14 endpoints) and -7.7 ps in shift mode (64), on codeword counter sums into their count registers, and -0.1 and -2.1 ps at SS on one scan path between two counters; final revision -13.9 and -15.9 ps at FF (22 and 32 endpoints) on the same class, and up to -5.1 ps at SS and TT on scan paths between counters | `eco14`, `pass14` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
-| Port register skew | 5% of the period (44.4 ps) | routed (sign-off): base 50.1 ps at SS, 55.5 ps at TT and 64.3 ps at FF, on codeword counter registers behind their clock gates that head chain 4 and end chain 0 (1 and 2 of 643 port registers); final revision 79.9 ps at SS at the counter register that ends chain 1 (1 of 645). The project's script, which takes only registers wired straight to a port, reads every interface within the limit on both routed revisions (base link -13.1 ps and stream 24.3 ps at SS) | `pass14` |
+| Port register skew | 5% of the period (44.4 ps) | after the ECO stage, which moves late scan chain ends, the routed base reads every interface within the limit, the scan chain ends at 23.8 ps at SS and 25.2 ps at FF (project's script on the final stage, `eco14-base`). Routed (sign-off): base 50.1 ps at SS, 55.5 ps at TT and 64.3 ps at FF, on codeword counter registers behind their clock gates that head chain 4 and end chain 0 (1 and 2 of 643 port registers); final revision 79.9 ps at SS at the counter register that ends chain 1 (1 of 645). The project's script traces the chain ends since commit `ff6d990` and reads the routed base of `pass14` as the sign-off does (50.1 and 64.3 ps) | `eco14`, `pass14` |
 | Utilization | 52% final, about 48% base | routed (target check on `final.odb`): final revision 57.2% (miss; 51.8% placed), base 49.8% (44.2% placed) | `pass14` |
 | Outline | 1.4:1, long west and east edges | 233.982 by 327.510 um core | `place-234` |
 | Same outline, pins and macros | script finds every final pin and macro at the base's place | 750 pins and 18 macros matched; the check fails on copies with one pin moved, one macro turned, and both (`tests/outline/outline_negative.sh`, `runs/outline-check.rst`); `make signoff` compares the routed databases | `place-234`, `outline-check` |
@@ -201,31 +223,38 @@ Closed:
   sign-off's size check passes both revisions.
 
 Open (also in `signoff/pending`):
-- Setup: the routed base misses by 38.5 ps at SS on 146 endpoints and the
-  final revision by 70.2 ps on 167 (sign-off). Both read -2.6 and -16.0 ps on
-  their global routes before the detailed route. The base's worst path is a
-  context group's read-flow select, which a BUFx10 drives over a long net
-  into both banks' write data; the final revision's worst runs from the
-  packer's open flag through single-drive cells into its write-back data.
-  The ECO stage's repair session, which now opens incremental global routing
-  on the routed database without a full global route, takes the base to
-  -9.6 ps and hold to 0.0 ps on its estimate in 20 minutes (run `eco-base`),
-  but no detailed route of that repair has reached a database yet, so the
-  flow still leaves the stage out unless `USR_ECO=1` is given.
-- Hold: the codeword counter sums into their count registers miss by 5.7 ps
-  (base) and 13.9 ps (final revision) at FF in mission mode, and by 7.7 and
-  15.9 ps in shift mode. A few scan paths between codeword counters, whose
-  gated clocks differ, miss by up to 5.1 ps at SS and TT.
-- Clocks: codeword counter registers at the ends of scan chains sit 50.1
-  to 64.3 ps (base, chains 0 and 4) and up to 79.9 ps (final revision,
-  chain 1) from the mean clock arrival, against the 44.4 ps port register
-  skew limit, since the sign-off takes the scan ports as ports in mission
-  mode. The clock tree misses the specification's
-  targets of 450 ps insertion delay (about 620 ps at SS on the routed base)
-  and 15 ps between a clock gate's registers and the ungated mean.
+- Setup: the routed base of run `pass14` misses by 38.5 ps at SS on 146
+  endpoints and the final revision by 70.2 ps on 167 (sign-off). The base's
+  worst path is a context group's read-flow select, which a BUFx10 drives
+  over a long net into both banks' write data; the final revision's worst
+  runs from the packer's open flag through single-drive cells into its
+  write-back data. After the ECO stage the base reads -21.9 ps (flow's
+  timer, run `eco14-base`), on the packer's open flag, whose new wires the
+  repair had timed from placement; a second round of the stage on that
+  database has not been run. The final revision's repair reads -8.4 ps on
+  its estimate.
+- Hold: on the routed databases of run `pass14` the codeword counter sums
+  into their count registers miss by 5.7 ps (base) and 13.9 ps (final
+  revision) at FF in mission mode, and by 7.7 and 15.9 ps in shift mode; a
+  few scan paths between codeword counters, whose gated clocks differ, miss
+  by up to 5.1 ps at SS and TT. After the ECO stage the base reads +4.7 ps
+  at SS and 0.0 ps at FF (flow's timer); TT is not loaded in the flow.
+- Clocks: on the routed databases of run `pass14`, codeword counter
+  registers at the ends of scan chains sit 50.1 to 64.3 ps (base, chains 0
+  and 4) and up to 79.9 ps (final revision, chain 1) from the mean clock
+  arrival, against the 44.4 ps port register skew limit, since the sign-off
+  takes the scan ports as ports in mission mode. The ECO stage moves them
+  (run `eco14`), and the routed base then reads 25.2 ps at most. The clock
+  tree misses the specification's targets of 450 ps insertion delay (about
+  620 ps at SS on the routed base) and 15 ps between a clock gate's
+  registers and the ungated mean.
 - Slew: 14 pins on the base and 9 on the final revision over the 0.32 ns
   limit at SS, on two gated clock nets and some clock gate enables (base)
-  and the loads of one placement buffer (final revision).
+  and the loads of one placement buffer (final revision). The gated clock
+  nets are the subtree roots behind two codeword counter gates, whose root
+  buffers drive them at 356 and 353 ps; taking those buffers to BUFx16f
+  left 347.5 and 343.7 ps, since the wire dominates, so the ECO stage does
+  not do it (run `eco14`).
 - Utilization: the routed final revision fills 57.2% of the free core
   against the 52% that set the outline; it placed at 51.8%.
 - Sustained rate: one-beat grants whose consecutive grants share a context
@@ -276,7 +305,7 @@ needs Debian's `rumur`.
 | `make bench REV=base` | the testbench of one revision under `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (outside CI) |
-| `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-skewed-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; the ECO stage repairs in one session and routes in another, and the final stage reads the routed database unless `USR_ECO=1` puts the ECO stage in) |
+| `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-skewed-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; the ECO stage repairs in one session and routes in another, and the final stage reads the ECO stage's database unless `USR_ECO=0` leaves the stage out) |
 | `make scan-sim REV=base` | shifts every scan chain of the routed netlist (`SCAN_SIM_STAGE=cts` for the database after the clock tree) |
 | `make xcheck REV=base` | four-state check of the control outputs after reset |
 | `make views REV=base` | hand-off views of one revision, then their read-back against the block at each corner |
