@@ -51,7 +51,13 @@ antenna violation, and the final stage reads (flow's timer, run
 - every interface within the port register skew limit, the scan chain ends
   at 23.8 ps at SS and 25.2 ps at FF, against 50.1 and 64.3 ps.
 
-The sign-off has not judged this database yet.
+`signoff run --only slack,clocks,electrical` on this database (run
+`eco14-base`) confirms the setup figure: -21.9 ps at SS on 78 endpoints,
+-0.49 ns in all. Hold passes at every corner in mission mode, and in shift
+mode misses by 2.0 ps at FF on 6 link input port registers. Slew is over
+on 9 pins at SS, the gated clock subtree roots behind two codeword counter
+gates; the clock gate enables that were over in run `pass14` now pass.
+The clocks check of that run had not ended when these figures were written.
 
 The final revision's repair reads -8.4 ps of setup and +1.7 ps of hold on its
 estimate; its route has not reached a database yet.
