@@ -31,7 +31,8 @@ simulation, rtl, crossings, DRC, LVS, routing, grid, IR drop (at most
 
 The verdicts are FAIL rather than OPEN because some of these items were not
 yet in `signoff/pending` when the runs were made, and some rows no longer
-had a miss under them. `signoff/pending` now lists every miss of both runs.
+had a miss under them. `signoff/pending` lists every miss of both runs; the
+base's slack and slew rows are rewritten from run `eco14-base` (below).
 The routed final revision's cells also fill 57.2% of the free core, against
 the 52% target.
 
