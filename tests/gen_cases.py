@@ -667,14 +667,20 @@ def run_workload(directory):
 
 def faulty_segments(run):
     """Measure the rate of one-codeword grants that all fail one way: erased,
-    with a header HCS error, or with a sequence gap, at 1, 2, 4 and 10 beats.
-    Flows 0 to 63 are taken in turn as (k mod 4) * 257 + 4 * (k div 4), so
-    that flow index bits 1:0 and 9:8 change at every grant. Before each window
+    with a header HCS error, or with a sequence gap, at 1, 2, 4 and 10 beats,
+    and with a pointer mismatch at 2, 4 and 10 beats. Flows 0 to 63 are taken
+    in turn as (k mod 4) * 257 + 4 * (k div 4), so that flow index bits 1:0
+    and 9:8 change at every grant. Before each window of the first three kinds
     every flow gets one one-beat grant with a correct header and PFV clear,
     which sets its expected sequence number, so that it hunts. Grants of the
     window's kind then fill the link's 128 credits before the window opens,
-    so that the window reads the steady rate. No grant of a window opens a
-    frame."""
+    so that the window reads the steady rate. No grant of these windows opens
+    a frame.
+
+    The pointer mismatch windows are shorter (24, 16 and 12 grants) to keep
+    the run within MAX_RECORDS, because each of their grants carries a frame.
+    Their lead-ins hold 128 beats, and the first one begins with one start
+    of every flow."""
     rng = run.rng
     flows = [(k % 4) * 257 + 4 * (k // 4) for k in range(64)]
     source = random_frames(32, 200)
@@ -697,6 +703,33 @@ def faulty_segments(run):
                 run.grant(flows[count % len(flows)], size - 8, [size], pfv_override=False,
                           source=source, **options())
             run.action(STALL_STOP, STALL_LINK, name)
+
+    # Measure pointer mismatches behind one start of every flow at its pointer field
+    for beats, window in ((2, 24), (4, 16), (10, 12)):
+        name = "stall_cycles_ptr_%d" % beats
+        lead = (128 + beats - 1) // beats
+        if beats == 2:
+            lead += len(flows)
+        for count in range(lead + window):
+            if count == lead:
+                run.action(STALL_START, 0, name)
+            pointer_grant(run, flows[count % len(flows)], 32 * beats - rng.randrange(8))
+        run.action(STALL_STOP, STALL_LINK, name)
+
+
+def pointer_grant(run, flow, size):
+    """One-codeword grant whose payload holds 1 to 24 filler bytes and then one
+    packet frame that ends on the payload's last byte, so that the flow then
+    expects its next header at byte 0."""
+    rng = run.rng
+    pointer = rng.randrange(1, 25)
+    stream = run.stream(flow)
+
+    # Drop the bytes that earlier grants left unsent
+    stream.cursor = len(stream.data)
+    stream.data += bytes(rng.randrange(256) for _ in range(pointer))
+    stream.push(mac_frame(rng, size - 8 - pointer))
+    return run.grant(flow, size - 8, [size])
 
 
 def run_erasure(directory):
