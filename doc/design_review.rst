@@ -71,7 +71,8 @@ First review
      - Bank by flow bits [1:0], read skipping, replacement in the queues.
        Full rate is claimed for grants of two beats or more, and for one-beat
        grants in different banks, of segments that are good and pass the
-       walker's entry check.
+       walker's entry check (no sequence gap, SID mismatch or pointer
+       mismatch).
      - ``bank_stress`` run prints the stall cycles of both patterns and of
        10,000 one-beat grants whose bank changes at every grant.
    * - DR-8

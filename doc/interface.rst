@@ -356,12 +356,16 @@ for credits:
 - An erased segment, or one whose segment header fails its HCS, takes at
   least three cycles, so grants of one and two beats run below one beat per
   cycle.
-- A segment that fails the walker's entry check takes three cycles more than
-  its beats, at every size. A sequence gap fails it, and so do a SID mismatch
-  and a pointer mismatch of a grant that follows its own flow's grant.
+- A segment that fails the walker's entry check takes about three cycles
+  more than its beats, at every size. A sequence gap fails it, and so do a
+  SID mismatch and every pointer mismatch, whatever flow the previous grant
+  belongs to.
 
-The testbench measures the rate over 64 one-codeword grants of one kind,
-with flows whose bank changes at every grant:
+The testbench measures the rate over one-codeword grants of one kind, with
+flows whose bank changes at every grant. Each window holds 64 grants, or
+24, 16 and 12 grants for pointer mismatches, whose grants each carry a
+frame. One-beat grants with a pointer mismatch and SID mismatches are not
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -370,22 +374,27 @@ with flows whose bank changes at every grant:
      - Erased
      - Header error
      - Sequence gap
+     - Pointer mismatch
    * - 1 beat
      - 0.315 beats per cycle
      - 0.333
      - 0.250
+     - not measured
    * - 2 beats
      - 0.667
      - 0.667
      - 0.400
+     - 0.457
    * - 4 beats
      - 1.000
      - 1.000
      - 0.571
+     - 0.529
    * - 10 beats
      - 1.000
      - 1.000
      - 0.769
+     - 0.741
 
 Frame reassembly
 ----------------

@@ -293,10 +293,13 @@ the segment boundary. Other segments cost cycles:
   discards the segment's payload, or aborts the flow's open frame. An erased
   or header-error grant therefore takes at least three cycles.
 - A good segment whose entry check fails (a sequence gap, a SID mismatch, or
-  a pointer mismatch of a start in the same flow) has been started on the
-  guess that it passes. Its first cycle is cancelled, and the walker rewinds
-  and loads it through the slow phase, which costs three cycles more than
-  its beats.
+  a pointer mismatch, whatever flow the previous segment belongs to) has
+  been started on the guess that it passes. Its first cycle is cancelled,
+  and the walker rewinds and loads it through the slow phase, which costs
+  about three cycles more than its beats. A segment started from its record
+  has its pointer field compared with the record's remaining count ahead of
+  time, and one started from the walker's own state has it compared with
+  the final distance, so both paths fail every pointer mismatch.
 
 The testbench's ``workload`` run measures both (Verification), and the
 interface specification gives the rates.
@@ -698,11 +701,13 @@ expected ones, and checks the beat rules on every transfer.
        failing on any stall; then 4,000 one-beat grants over flows 0, 4, ...,
        252 in turn (one bank) and 4,000 over 64 random flows in turn; then
        windows of 64 one-codeword grants, erased, with a header HCS error or
-       with a sequence gap, at 1, 2, 4 and 10 beats, over flows whose bank
-       changes at every grant, each behind enough grants of its kind to fill
-       the 128 credits; each window prints its beats per cycle and cycles
-       without a credit, and ``FIGURE link_stall_cycles`` is the sum of all
-       measured windows' stall cycles; the activity run for power
+       with a sequence gap, at 1, 2, 4 and 10 beats, and windows of 24, 16
+       and 12 grants with a pointer mismatch at 2, 4 and 10 beats, each
+       grant's frame ending on its last byte, over flows whose bank changes
+       at every grant, each behind enough grants of its kind to fill the 128
+       credits; each window prints its beats per cycle and cycles without a
+       credit, and ``FIGURE link_stall_cycles`` is the sum of all measured
+       windows' stall cycles; the activity run for power
    * - ``erasure``
      - Failed codewords first, middle, last and in a row, resume at the next
        pointer field; MAC headers cut by a failed codeword, which leave no

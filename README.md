@@ -64,32 +64,36 @@ The final revision's repair reads -8.4 ps of setup and +1.7 ps of hold on its
 estimate; its route has not reached a database yet.
 
 The sustained rate misses in two cases (bench run `workload` of commit
-`4ab521e`, RTL of `ef5c83c`, both revisions alike):
+`9452c8b`, RTL of `ef5c83c`, both revisions alike):
 
 - One-beat grants whose consecutive grants share a context bank: 0.566 beats
   per cycle for flows 0, 4, ..., 252 in turn, and 0.974 for 64 random flows.
 - Segments that the frame walker does not start on its fast path. An erased
   segment, or one whose header fails its HCS, waits for the previous
   segment's write-back and loads its context from its record, so its grant
-  takes at least three cycles. A segment whose entry check fails, such as a
-  sequence gap, is started, cancelled and loaded again, so its grant takes
-  three cycles more than its beats. Measured in steady state over 64 grants
-  of one codeword, flows whose bank changes at every grant:
+  takes at least three cycles. A segment whose entry check fails is
+  started, cancelled and loaded again, so its grant takes about three cycles
+  more than its beats. A sequence gap fails the check, and so does every
+  pointer mismatch, whatever flow the previous grant belongs to. Measured in
+  steady state over grants of one codeword, flows whose bank changes at
+  every grant, 64 grants a window (24, 16 and 12 for pointer mismatches,
+  whose grants each carry a frame):
 
-  | Grant | Erased | Header error | Sequence gap |
-  |---|---|---|---|
-  | 1 beat | 3.17 cycles (0.315 beats per cycle) | 3.00 (0.333) | 4.00 (0.250) |
-  | 2 beats | 3.00 (0.667) | 3.00 (0.667) | 5.00 (0.400) |
-  | 4 beats | 4.00 (1.000) | 4.00 (1.000) | 7.00 (0.571) |
-  | 10 beats | 10.00 (1.000) | 10.00 (1.000) | 13.00 (0.769) |
+  | Grant | Erased | Header error | Sequence gap | Pointer mismatch |
+  |---|---|---|---|---|
+  | 1 beat | 3.17 cycles (0.315 beats per cycle) | 3.00 (0.333) | 4.00 (0.250) | not measured |
+  | 2 beats | 3.00 (0.667) | 3.00 (0.667) | 5.00 (0.400) | 4.38 (0.457) |
+  | 4 beats | 4.00 (1.000) | 4.00 (1.000) | 7.00 (0.571) | 7.56 (0.529) |
+  | 10 beats | 10.00 (1.000) | 10.00 (1.000) | 13.00 (0.769) | 13.50 (0.741) |
 
-  A SID mismatch and a pointer mismatch of a same-flow start take the same
-  path in the RTL as a sequence gap; the bench does not measure them.
+  A SID mismatch takes the same path in the RTL as a sequence gap; the bench
+  does not measure it.
 
 One beat per cycle holds for segments that are good and pass their entry
-check, in grants of two beats or more with any mix of flows and in one-beat
-grants whose bank changes at every grant. Of the faulty segments measured,
-only erased and header-error grants of four and ten beats keep it.
+check (no sequence gap, SID mismatch or pointer mismatch), in grants of two
+beats or more with any mix of flows and in one-beat grants whose bank
+changes at every grant. Of the faulty segments measured, only erased and
+header-error grants of four and ten beats keep it.
 
 ## RTL freeze
 
@@ -140,10 +144,12 @@ Commit `24ddd0d` removes `usr_fifo`, which no module instantiated.
 ## Targets and results
 
 Figures come from the runs named beside them (records and the run table in
-`runs/`). Bench, mutant and coverage figures are from the RTL and bench of
-commit `3f5397d`, run with `signoff run --only lock,design,bench,mutants,coverage`
-on each revision in CI. Run `pass6` is the RTL of commit `2c41ef6` on the flow of
-commit `d7b702c`, built from synthesis through detailed routing, GDS, views
+`runs/`). Bench figures are from the bench of commit `9452c8b`, run with
+`signoff run --only lock,design,bench` on each revision. Mutant and coverage
+figures are from the RTL and bench of commit `3f5397d`, run with
+`signoff run --only lock,design,bench,mutants,coverage` on each revision in
+CI, and have not been run on the bench of `9452c8b`. Run `pass6` is the RTL
+of commit `2c41ef6` on the flow of commit `d7b702c`, built from synthesis through detailed routing, GDS, views
 and the full sign-off for both revisions (`runs/pass6.rst`). Run `hcs-base`
 is the RTL of commit `a41de9c`, placed on the same flow. Run `pass7-base` is
 the RTL of commit `a41de9c` on the flow of commit `0b2fc1a`
@@ -177,9 +183,9 @@ takes both routed databases of run `pass14` through the ECO stage of commits
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Sustained rate | one beat per cycle, `link_stall_cycles` 0 | misses: 4,342 cycles without a credit (RTL of `ef5c83c`, bench of `4ab521e`, both revisions). One-beat grants whose consecutive grants share a context bank run at 0.566 beats per cycle for flows 0, 4, ..., 252 in turn (4,000 grants, 3,071 cycles without a credit) and at 0.974 for 64 random flows in turn (108 cycles). Grants of faulty segments, 64 of one codeword in each window, with flows whose bank changes every grant: erased 0.315, 0.667, 1.000 and 1.000 beats per cycle at 1, 2, 4 and 10 beats; header error 0.333, 0.667, 1.000 and 1.000; sequence gap 0.250, 0.400, 0.571 and 0.769 (1,163 cycles without a credit in all). The rate holds for good segments that pass their entry check, while consecutive one-beat grants fall in different banks (flow index bits 1:0): the realistic workload, one-beat grants whose bank changes every grant, two-beat grants in one bank and the 33/79-byte carry case stall 0 cycles | bench `workload`, `bank_stress`, `two_beat_56`; pending row `usr:goals:bench_link_stall_cycles` |
+| Sustained rate | one beat per cycle, `link_stall_cycles` 0 | misses: 4,498 cycles without a credit (RTL of `ef5c83c`, bench of `9452c8b`, both revisions). One-beat grants whose consecutive grants share a context bank run at 0.566 beats per cycle for flows 0, 4, ..., 252 in turn (4,000 grants, 3,071 cycles without a credit) and at 0.974 for 64 random flows in turn (108 cycles). Grants of faulty segments, 64 of one codeword in each window, with flows whose bank changes every grant: erased 0.315, 0.667, 1.000 and 1.000 beats per cycle at 1, 2, 4 and 10 beats; header error 0.333, 0.667, 1.000 and 1.000; sequence gap 0.250, 0.400, 0.571 and 0.769 (1,163 cycles without a credit in all). Every pointer mismatch fails the entry check: 24, 16 and 12 grants a window run at 0.457, 0.529 and 0.741 beats per cycle at 2, 4 and 10 beats (156 cycles without a credit in all); one-beat grants with a pointer mismatch and SID mismatches are not measured. The rate holds for good segments that pass their entry check, while consecutive one-beat grants fall in different banks (flow index bits 1:0): the realistic workload, one-beat grants whose bank changes every grant, two-beat grants in one bank and the 33/79-byte carry case stall 0 cycles | bench `workload`, `bank_stress`, `two_beat_56`; pending row `usr:goals:bench_link_stall_cycles` |
 | Erasure resume | resume at the next pointer field | checked per frame | bench `erasure`, `core_reset` |
-| Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each, 6.2 and 6.8 s of simulation (RTL of `ef5c83c`, bench of `3f5397d`) | `make bench` |
+| Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each, 6.7 and 6.8 s of simulation (RTL of `ef5c83c`, bench of `9452c8b`) | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 18 of 20, final 30 of 30 and 18 of 20 (CI of `3f5397d`). The base's new control survivor, `cut_now` stuck at 0 in the logic of `nx_pdu`, was proved equivalent in the CI of `0b997aa` and left undecided in this one, which ran beside two layout jobs; the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | base 98.3% and 98.2%, final 99.3% and 99.4% (CI of `3f5397d`) | `signoff run --only coverage` |
 | Core clock | 888.889 ps at SS, 25 ps setup uncertainty | mended RTL after the ECO stage, routed (final stage, flow's timer): base -21.9 ps, TNS -0.5 ns (`eco14-base`). Routed (sign-off): base -38.5 ps on 146 endpoints, -1.1 ns in all; final revision -70.2 ps on 167 endpoints, -2.3 ns. On the global routes after the skew stage (flow's timer): base -2.6 ps, final -16.0 ps. Earlier routed bases: -35.8 ps (RTL of `3082cfc`), -57.4 ps (RTL of `a41de9c`), -255.0 ps and final -366.2 ps (RTL of `2c41ef6`) | `eco14`, `pass14`, `pass13`, `pass11`, `pass6` |
@@ -267,12 +273,14 @@ Open (also in `signoff/pending`):
 - Sustained rate: one-beat grants whose consecutive grants share a context
   bank run below one beat per cycle (0.566 beats per cycle for flows 0, 4,
   ..., 252 in turn, 0.974 for 64 random flows), and so do grants of erased
-  and header-error segments of one and two beats (0.315 to 0.667) and grants
+  and header-error segments of one and two beats (0.315 to 0.667), grants
   with a sequence gap at every size measured (0.250 at one beat to 0.769 at
-  ten). The interface specification states both. Restoring the rate would
-  change the context store's banking and the frame walker's start of a
-  segment, and each needs a design review. No mend has been tried for the
-  faulty segments.
+  ten), and grants with a pointer mismatch of any flow mix at every size
+  measured (0.457 at two beats to 0.741 at ten). The interface specification
+  states both. The bench measures neither SID mismatches nor one-beat grants
+  with a pointer mismatch. Restoring the rate would change the context
+  store's banking and the frame walker's start of a segment, and each needs
+  a design review. No mend has been tried for the faulty segments.
 - The release: `make signoff` has not been run from a clean checkout, and
   1.0 is not released or tagged.
 - Weaknesses found and not yet mended: the reset copies' crossing is
