@@ -2,7 +2,15 @@
 
 source [file dirname [info script]]/setup.tcl
 read_views
-read_db $build/route.odb
+
+# Pick the round
+# The first round repairs the routed database, and each later round the previous round's result,
+# whose repaired nets are then extracted from their routes.
+set round [expr {[info exists ::env(USR_ECO_ROUND)] ? $::env(USR_ECO_ROUND) : 1}]
+set stage [expr {$round == 1 ? "eco" : "eco$round"}]
+set input [expr {$round == 1 ? "route" : ($round == 2 ? "eco" : "eco[expr {$round - 1}]")}]
+puts "USR eco: round $round reads $input.odb"
+read_db $build/$input.odb
 set_parasitics_defaults
 set block [ord::get_db_block]
 set reports $build/reports
@@ -29,18 +37,30 @@ remove_fillers
 # repair changes is estimated again from its placement. Global-route estimates are not read for
 # the whole block, because with them repair_design stopped at once with RSZ-0074 (a global route
 # that reached 1 of a net's 2 pins).
-estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_routed.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco_routed.spef
+
+# Extract the routes, and estimate every unrouted net from its placement
+# read_spef leaves a net without wires at zero parasitics. On the base of run eco14 the six nets
+# of the clock repeaters then put three codeword counters' clocks 100 ps early, and hold repair
+# took 128 buffers for scan paths that were not short. Each corner's placement estimate of such
+# a net is therefore written into the extracted file (flow/spef_fill.py).
+proc extract_routes {} {
+    global build stage platform root
+    estimate_parasitics -placement -spef_file $build/${stage}_estimate.spef
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/${stage}_extracted.spef
+    foreach corner {slow fast} {
+        exec python3 $root/flow/spef_fill.py $build/${stage}_extracted.spef \
+            $build/${stage}_estimate_$corner.spef $build/${stage}_routed_$corner.spef >@ stdout
+        read_spef -corner $corner $build/${stage}_routed_$corner.spef
+    }
 }
+extract_routes
 set ::clock_tree_built 1
 read_sdc $root/constraints/usr_func.sdc
 report_slack "routed"
-report_checks -corner slow -path_delay max -group_path_count 3 > $reports/eco_routed_setup_slow.rpt
-report_checks -corner fast -path_delay min -group_path_count 3 > $reports/eco_routed_hold_fast.rpt
+report_checks -corner slow -path_delay max -group_path_count 3 > $reports/${stage}_routed_setup_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 > $reports/${stage}_routed_hold_fast.rpt
 
 # Record every cell and the pins of every net
 proc net_pins {net} {
@@ -77,10 +97,22 @@ foreach net [$block getNets] {
 # corners; the new scan paths get their hold repair below.
 source [file dirname [info script]]/scan_reorder.tcl
 source [file dirname [info script]]/scan_ends.tcl
-if {[place_scan_chain_ends 16 30.0 15.0]} {
-    # The reconnected nets still carry the parasitics of their old pins, and repair_design stops
-    # with EST-0104 while the estimator holds them as invalid. Their wires are removed, and the
-    # block is estimated and extracted again, so that they are timed from placement until routed.
+set moved [place_scan_chain_ends 16 30.0 15.0]
+
+# Add repeaters on clock nets over 300 ps of slew
+# The 20 ps below the limit of 320 ps are kept for the new routes, which this session times from
+# placement. On the extracted routes of the base of run eco14 this timer read 364.8 ps at the
+# worst pin, as the sign-off did.
+source [file dirname [info script]]/clock_split.tcl
+source [file dirname [info script]]/clock_repeaters.tcl
+set repeaters [repeat_slow_clock_nets 300.0]
+puts "USR eco: $repeaters clock repeaters added"
+
+# Time the reconnected nets from placement
+# The reconnected nets still carry the parasitics of their old pins, and repair_design stops with
+# EST-0104 while the estimator holds them as invalid. Their wires are removed, and they are timed
+# from placement until routed.
+if {$moved || $repeaters} {
     set cleared 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -91,12 +123,7 @@ if {[place_scan_chain_ends 16 30.0 15.0]} {
         }
     }
     puts "USR eco: wires of $cleared reconnected nets removed"
-    estimate_parasitics -placement
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/eco_routed.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build/eco_routed.spef
-    }
+    extract_routes
 }
 report_slack "chain ends moved"
 # Repair slew and load with the scan controls freed
@@ -121,12 +148,35 @@ report_slack "setup repaired"
 # after the clock tree. The margin of 3 ps is for the typical corner, which this session does not
 # load: on the routed final revision of run pass14 the sign-off read scan paths between codeword
 # counters 1.8 ps worse at TT than at SS.
+# Read the hold uncertainty of shift mode
+# The shift constraints give core_clk more hold uncertainty than mission mode. Repaired under the
+# mission value, the link inputs of the base of run eco14 read -2.0 ps at FF in shift mode.
+proc hold_uncertainty {sdc clock} {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {![regexp "set_clock_uncertainty -hold (\\S+) \\\[get_clocks $clock\\\]" $text -> value]} {
+        error "USR eco: no hold uncertainty of $clock in $sdc"
+    }
+    return $value
+}
+set mission_hold [hold_uncertainty $root/constraints/usr_func.sdc core_clk]
+set shift_hold [hold_uncertainty $root/constraints/usr_shift.sdc core_clk]
+proc enter_shift {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set_clock_uncertainty -hold $::shift_hold [get_clocks core_clk]
+}
+proc leave_shift {} {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    set_clock_uncertainty -hold $::mission_hold [get_clocks core_clk]
+}
+
 set delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3 -verbose
-unset_case_analysis [get_ports {scan_en scan_mode}]
+enter_shift
 repair_timing -hold -hold_margin 3 -verbose
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+leave_shift
 set_dont_use $delay_cells
 
 # Repair what the delay cells left with plain buffers
@@ -137,9 +187,9 @@ set_dont_use $delay_cells
 # database it repaired all 195 endpoints under zero with 185 buffers, and setup did not change
 # (runs/pass12/hold_buffers.tcl).
 repair_timing -hold -hold_margin 3 -verbose
-unset_case_analysis [get_ports {scan_en scan_mode}]
+enter_shift
 repair_timing -hold -hold_margin 3 -verbose
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+leave_shift
 report_slack "hold repaired"
 
 # Legalize only new and resized cells
@@ -195,4 +245,4 @@ puts "USR eco: $unrouted nets unrouted for the repair"
 # The routes are made in a session of its own (flow/eco_route.tcl), because in this one, with the
 # extracted parasitics and the timer loaded, the detailed router grew to 34 GB and was stopped by
 # the kernel.
-stage_done eco_repaired
+stage_done ${stage}_repaired

@@ -2,7 +2,9 @@
 
 source [file dirname [info script]]/setup.tcl
 read_views
-read_db $build/eco_repaired.odb
+set round [expr {[info exists ::env(USR_ECO_ROUND)] ? $::env(USR_ECO_ROUND) : 1}]
+set stage [expr {$round == 1 ? "eco" : "eco$round"}]
+read_db $build/${stage}_repaired.odb
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -28,7 +30,7 @@ foreach net [$block getNets] {
     incr changed
 }
 puts "USR eco: $changed unwired nets marked for global routing"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # Route every net again in detail
 # The detailed router takes up every regular net again however few have changed. Left with their
@@ -43,7 +45,7 @@ foreach net [$block getNets] {
     incr destroyed
 }
 puts "USR eco: detailed wires of $destroyed nets removed"
-set route_options [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log \
+set route_options [list -output_drc $reports/${stage}_drc.rpt -output_maze $reports/${stage}_maze.log \
     -drc_report_iter_step 5 -verbose 1 \
     -droute_end_iter [expr {[info exists ::env(USR_DROUTE_END_ITER)] ? $::env(USR_DROUTE_END_ITER) : 30}]]
 detailed_route {*}$route_options
@@ -52,21 +54,21 @@ detailed_route {*}$route_options
 # Rerouted long nets can break the antenna rule again, so the check and repair are repeated up to
 # three times.
 for {set round 1} {$round <= 3} {incr round} {
-    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+    set antennas [check_antennas -report_file $reports/${stage}_antennas.rpt]
     puts "USR eco: $antennas antenna violations after routing round $round"
     if {!$antennas} break
     repair_antennas -jumper_only -iterations 3
     detailed_route {*}$route_options
 }
 if {$antennas} {
-    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+    set antennas [check_antennas -report_file $reports/${stage}_antennas.rpt]
     puts "USR eco: $antennas antenna violations left"
 }
 
 # Count the router's markers
 set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set file [open $reports/eco_drc.rpt]
+if {[file exists $reports/${stage}_drc.rpt]} {
+    set file [open $reports/${stage}_drc.rpt]
     foreach line [split [read $file] \n] {
         if {[string match "violation type:*" [string trim $line]]} {
             incr markers
@@ -82,6 +84,6 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 global_connect
 check_placement -verbose
 
-stage_done eco
-write_def $build/eco.def
-puts "USR eco: wrote $build/eco.def"
+stage_done $stage
+write_def $build/$stage.def
+puts "USR eco: wrote $build/$stage.def"

@@ -93,18 +93,25 @@ $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/global_skewed.odb $(FLOW_ROOT)/flow/d
 	$(call flow_stage,$*,detail_route)
 
 # Timing repair on the routed database
-$(FLOW_BUILD)/%/eco_repaired.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/scan_ends.tcl $(FLOW_ROOT)/flow/scan_reorder.tcl
+$(FLOW_BUILD)/%/eco_repaired.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/scan_ends.tcl $(FLOW_ROOT)/flow/scan_reorder.tcl $(FLOW_ROOT)/flow/clock_split.tcl $(FLOW_ROOT)/flow/clock_repeaters.tcl
 	$(call flow_stage,$*,eco)
 
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/eco_repaired.odb $(FLOW_ROOT)/flow/eco_route.tcl
 	$(call flow_stage,$*,eco_route)
+
+# Second round, on the routes of the first
+$(FLOW_BUILD)/%/eco2_repaired.odb: $(FLOW_BUILD)/%/eco.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/scan_ends.tcl $(FLOW_ROOT)/flow/scan_reorder.tcl $(FLOW_ROOT)/flow/clock_split.tcl $(FLOW_ROOT)/flow/clock_repeaters.tcl
+	export USR_ECO_ROUND=2; $(call flow_stage,$*,eco)
+
+$(FLOW_BUILD)/%/eco2.odb: $(FLOW_BUILD)/%/eco2_repaired.odb $(FLOW_ROOT)/flow/eco_route.tcl
+	export USR_ECO_ROUND=2; $(call flow_stage,$*,eco_route)
 
 # The final stage reads the ECO stage's database. On the routed base of run pass14 the stage took
 # setup from -38.5 to -21.9 ps, hold at FF from -5.7 to 0.0 ps and the scan chain ends within the
 # port register skew limit, without a router marker (run eco14-base). USR_ECO=0 leaves the stage
 # out, and the final stage then reads the routed database, as runs pass6 to pass14 did.
 USR_ECO ?= 1
-FLOW_FINAL_INPUT = $(if $(filter 1,$(USR_ECO)),eco,route)
+FLOW_FINAL_INPUT = $(if $(filter 2,$(USR_ECO)),eco2,$(if $(filter 1,$(USR_ECO)),eco,route))
 
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$(FLOW_FINAL_INPUT).odb $(FLOW_ROOT)/flow/final.tcl
 	$(call flow_stage,$*,final)
