@@ -190,6 +190,45 @@ repair_timing -hold -hold_margin 3 -verbose
 enter_shift
 repair_timing -hold -hold_margin 3 -verbose
 leave_shift
+
+# Buffer the data pins that hold repair left
+# repair_timing -hold stops at a few input port registers (RSZ-0064) whose setup slack at SS can
+# still take a buffer: in the second round on the final revision it left u_link_rx.link_data[11]
+# at -10.2 ps at FF with 73.8 ps of setup slack. Each endpoint under zero gets a BUFx2 at its data
+# pin, in RVT where its setup slack is over 50 ps and in LVT over 38 ps, the cell's delay at SS
+# and 10 ps more. insert_buffer appends a number to the names.
+proc buffer_hold_endpoints {} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        lappend found [list [get_property $path_end endpoint] [get_property $path_end slack]]
+    }
+    set added 0
+    foreach entry $found {
+        lassign $entry pin hold
+        # Read each setup slack at once: a later find_timing_paths frees the path ends before it
+        set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+        set cell ""
+        foreach {candidate least} {BUFx2_ASAP7_75t_R 50.0 BUFx2_ASAP7_75t_L 38.0} {
+            if {$setup > $least} {
+                set cell $candidate
+                break
+            }
+        }
+        if {$cell eq ""} {
+            puts [format "USR eco: %s hold %.1f ps, setup %.1f ps, left" [get_full_name $pin] $hold $setup]
+            continue
+        }
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [list $pin] \
+            -buffer_name hold_pin -net_name hold_pin_net
+        incr added
+        puts [format "USR eco: %s hold %.1f ps, setup %.1f ps, %s at the pin" [get_full_name $pin] $hold $setup $cell]
+    }
+    return $added
+}
+buffer_hold_endpoints
+enter_shift
+buffer_hold_endpoints
+leave_shift
 report_slack "hold repaired"
 
 # Legalize only new and resized cells

@@ -159,7 +159,62 @@ Sign-off of the routed base
          fail slew/func/SS: 9 pins over; worst clkbuf_1_0_0_u_regs.g_cw[4].gated_clk_split_1/A 0.3648 ns (at most 0.32)
 
 The sign-off reads the flow's setup figure to the picosecond. Hold in
-mission mode passes at SS, TT and FF. The clocks check had not ended when
-this record was written, so the chain ends' port register skew is the
-project's script's figure alone. The final revision's route was still
-running; its final stage and sign-off were not reached.
+mission mode passes at SS, TT and FF. The clocks check ran on its own later
+(``build/signoff/clk-base``), and the port register skew passes, the scan
+chain ends included:
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 17 items passed, 5746 s
+         fail pending/port_skew/func/*/core_clk: nothing fails under the pending row usr-base:clocks:port_skew/func/*/core_clk: remove the row
+
+Final revision
+--------------
+
+The final revision was routed with the repaired nets' guides as well: 1,133
+nets marked for global routing, 0 markers and 0 antenna violations after
+the first routing round (1 h 11 min at 10 threads beside other jobs,
+31.8 GB). Its final stage read:
+
+.. code-block:: text
+
+   USR final: slow corner setup WNS -56.0 ps, hold WNS 8.2 ps
+   USR final: fast corner setup WNS 138.2 ps, hold WNS -1.2 ps
+   USR final: setup TNS -0.5 ns
+
+``signoff run --only slack,clocks,electrical`` (``build/signoff/tgt-fcs``,
+-j 4):
+
+.. code-block:: text
+
+   FAIL  slack        39 of 44 items passed, 2698 s
+         fail setup/func/SS: -0.056023 ns (at least 0), u_ofifo.read_hot[66]$_SDFFE_PP0P_/QN to u_ofifo.side_read[28]$_DFFE_PP_/D; 74 of 75717 endpoints miss, by 0.4765 ns in all
+         fail hold/func/FF: -0.001151 ns (at least 0), u_regs.g_cw[60].count[7]$_DFF_P_/QN to u_regs.g_cw[20].count[7]$_DFF_P_/SI; 1 of 75716 endpoints miss
+         fail hold/shift/FF: -0.003151 ns (at least 0), u_regs.g_cw[60].count[7]$_DFF_P_/QN to u_regs.g_cw[20].count[7]$_DFF_P_/SI; 3 of 75716 endpoints miss
+         fail pending/hold/*/SS, pending/hold/*/TT: nothing fails under the pending row
+   FAIL  clocks       16 of 17 items passed, 5681 s
+         fail pending/port_skew/func/*/core_clk: nothing fails under the pending row
+   OPEN  electrical   slew: 10 pins over at SS; worst _268382_/A1 0.4186 ns (at most 0.32)
+
+Setup went from -70.2 ps on 167 endpoints to -56.0 ps on 74, against the
+repair's estimate of -8.4 ps. The worst path runs from the output FIFO's
+read position through a fanout-16 BUFx5 placement buffer (57 fF) into an
+OAI22 of 201 ps. Hold at FF went from -13.9 and -15.9 ps to -1.2 and
+-3.2 ps, hold at SS and TT passes, and the chain end that sat 79.9 ps
+late is within the port register skew limit.
+
+==================  ==============  ==================
+Final revision      pass14 routed   eco14 routed
+==================  ==============  ==================
+Setup (SS)          -70.2 ps        -56.0 ps
+Endpoints, TNS      167, -2.3 ns    74, -0.48 ns
+Hold func (FF)      -13.9 ps        -1.2 ps
+Hold shift (FF)     -15.9 ps        -3.2 ps
+Hold (SS, TT)       -3.3, -5.1 ps   pass
+Port skew           79.9 ps         pass
+Slew pins (SS)      9               10
+Timed on            sign-off        sign-off
+==================  ==============  ==================
+
+A second round of the stage on both routed databases follows in run
+eco15.

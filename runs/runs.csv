@@ -111,10 +111,11 @@ pass13-base,2026-12-25,7437b0e (RTL of 3082cfc),base,detailed route,-35.8,-2.0,-
 pass13-fcs,2026-12-25,8da5b28 (RTL of 3082cfc),fcs,clock tree,-50.0,-0.2,-10.2,,,28774,51.8%,placed again from the global placement of pass12-fcs with the fractional drives barred after the VT swap (3039d1f): -25.2 ps on one endpoint (grant bank to the FCS group's read skip); tree with every macro clock pin on its own BUFx16f: 25 register clock pins over 60 ps at SS (worst 99.4 ps) against 68 (worst 192.4 ps) on the tree of 7437b0e; SLVT 19.3%
 pass14-base,2026-12-26,ef5c83c (flow of 6ef5bd2),base,useful skew,-2.6,-0.0,5.2,0,,24574,44.2%,mended RTL laid out again from synthesis; placed -3.5 ps (160994 cells; SLVT 19.1%); tree -43.9 ps with no register clock pin over 60 ps at SS (worst 59.8 ps) and every interface within the port skew limit (SLVT 19.4%); global route no overflow and -27.0 ps after its repair; skew stage 106 buffers on 147 flip-flops then repair: -2.6 ps on a link input and hold +5.2 ps on the global routes (172852 cells); structure crossings and rtl pass on the tree database (probe)
 pass14-fcs,2026-12-26,ef5c83c (flow of 6ef5bd2),fcs,global route,-21.6,-1.0,4.7,0,,28753,51.8%,mended RTL laid out again from synthesis; placed -1.8 ps (188960 cells; SLVT 19.1%); tree -34.6 ps with one register clock pin over 60 ps at SS (76.5 ps) and every interface within the port skew limit (SLVT 18.9%); global route no overflow; worst from a walker slot record to the hot position registers; structure crossings and rtl pass on the tree database (probe); skew stage not ended
-eco-base,2026-12-26,fd67b46 (routed base of pass14, RTL of ef5c83c),base,ECO repair,-9.6,-0.1,0.0,,,,,incremental global routing opened on the routed database without a full global route and no GRT-0703; from -38.5 ps (-1.1 ns) and hold -5.7 ps on the extracted routes; 271 cells new or resized (237 VT only); 743 nets unrouted (116 once cells that only changed threshold voltage keep their wires); 19 min 53 s and 7.4 GB at 4 threads; no detailed route reached a database (wires kept: stopped at 22 GB in its first iteration for want of memory; unchanged nets held as special wiring: 5 markers then DRT-0300); final stage not run
+eco-base,2026-12-26,fd67b46 (routed base of pass14; RTL of ef5c83c),base,ECO repair,-9.6,-0.1,0.0,,,,,incremental global routing opened on the routed database without a full global route and no GRT-0703; from -38.5 ps (-1.1 ns) and hold -5.7 ps on the extracted routes; 271 cells new or resized (237 VT only); 743 nets unrouted (116 once cells that only changed threshold voltage keep their wires); 19 min 53 s and 7.4 GB at 4 threads; no detailed route reached a database (wires kept: stopped at 22 GB in its first iteration for want of memory; unchanged nets held as special wiring: 5 markers then DRT-0300); final stage not run
 pass14-base-routed,2026-12-26,ef5c83c (flow of 6ef5bd2),base,routed,-38.5,-1.1,-7.7,0,0,27365,49.8%,detailed route of the skew stage's database: 0 markers after 8 iterations (50 min at 11 threads; 27.2 GB); sign-off with --record: SIGNOFF FAIL; 24 checks pass; setup -38.5 ps on 146 endpoints (context group read-flow select into both banks' write data); hold -5.7 ps func and -7.7 ps shift at FF on codeword counters; port skew 50.1 to 64.3 ps at two scan-chain-end counter registers; 14 slew pins; IR 1.26/1.38%; SLVT 19.4%; views read back within 1.1 ps
 pass14-fcs-routed,2026-12-26,ef5c83c (flow of 6ef5bd2),fcs,routed,-70.2,-2.3,-15.9,0,0,31484,57.2%,skew stage 100 buffers on 142 flip-flops then repair: -16.0 ps and hold +5.2 ps on the global routes; detailed route 0 markers after 8 iterations (60 min at 11 threads; 28.0 GB); sign-off with --record: SIGNOFF FAIL; 24 checks pass; setup -70.2 ps on 167 endpoints (packer open flag to write-back data); hold -13.9 ps func and -15.9 ps shift at FF on codeword counters; 9 slew pins; SLVT 19.0%; utilization 57.2% over the 52% target; views read back within 1.07 ps
 eco14-base-repair,2026-12-26,a1da206 (routed base of pass14; RTL of ef5c83c),base,ECO repair,0.7,0.0,1.3,,,,,4 scan chain ends moved near the mean clock (16 pins); every violating endpoint repaired with a 2 ps margin and hold with 3 ps; 153 cells new or resized; 260 nets unwired; no incremental global routing (GRT-0703 with it); 23 min and 8.5 GB at 6 threads
 eco14-fcs-repair,2026-12-26,a1da206 (routed final revision of pass14; RTL of ef5c83c),fcs,ECO repair,-8.4,-0.1,1.7,,,,,1 scan chain end moved (4 pins); 532 cells new or resized; 182 nets unwired; 23 min and 9.2 GB at 6 threads
 eco14-base-newgr,2026-12-26,a1da206 (routed base of pass14; RTL of ef5c83c),base,ECO routed,-23.6,-0.4,-27.8,0,0,,,every net given a new global route then routed in detail: 0 markers (1 h 1 min at 11 threads; 31.6 GB); final stage: hold -4.7 ps at SS and -27.8 ps at FF on scan paths behind rerouted gated clocks; scan chain ends within the port skew limit (30.3 ps)
-eco14-base,2026-12-26,627fd69 (routed base of pass14; RTL of ef5c83c),base,ECO routed,-21.9,-0.5,0.0,0,0,,,new guides for the 1357 unwired nets alone then every net routed in detail: 0 markers and 0 antenna violations (59 min at 11 threads; 29.8 GB); final stage: hold +4.7 ps at SS and 0.0 ps at FF; every interface within the port skew limit (scan chain ends 23.8 ps at SS and 25.2 ps at FF); worst setup the packer open flag into its write-back data through a 112.7 ps BUFx4f placement buffer
+eco14-base,2026-12-26,627fd69 (routed base of pass14; RTL of ef5c83c),base,ECO routed,-21.9,-0.5,0.0,0,0,,,new guides for the 1357 unwired nets alone then every net routed in detail: 0 markers and 0 antenna violations (59 min at 11 threads; 29.8 GB); final stage: hold +4.7 ps at SS and 0.0 ps at FF; every interface within the port skew limit (scan chain ends 23.8 ps at SS and 25.2 ps at FF); worst setup the packer open flag into its write-back data through a 112.7 ps BUFx4f placement buffer; clocks check (run on its own): port register skew passes
+eco14-fcs,2026-12-26,627fd69 (routed final revision of pass14; RTL of ef5c83c),fcs,ECO routed,-56.0,-0.48,-1.2,0,0,,,new guides for the 1133 unwired nets alone then every net routed in detail: 0 markers and 0 antenna violations (1 h 11 min at 10 threads; 31.8 GB); sign-off of slack clocks and electrical: setup -56.0 ps on 74 endpoints (output FIFO read position through a fanout-16 placement buffer); hold -1.2 ps func and -3.2 ps shift at FF on one scan path between codeword counters; hold at SS and TT and port register skew pass; 10 slew pins at SS
