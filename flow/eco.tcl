@@ -12,6 +12,12 @@ set input [expr {$round == 1 ? "route" : ($round == 2 ? "eco" : "eco[expr {$roun
 puts "USR eco: round $round reads $input.odb"
 read_db $build/$input.odb
 set_parasitics_defaults
+
+# Estimate clock wires on M5
+# The platform estimates clock wires at 51 ohm/um, where the clock layers M4 to M7 have 12 to
+# 20. New clock nets, such as the repeaters' below, are timed from the estimate until routed.
+set_wire_rc -clock -layer M5
+
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports

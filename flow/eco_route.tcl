@@ -18,19 +18,58 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # every net moved the routed base from +0.7 to -23.6 ps of setup and hold at FF from +1.3 to
 # -27.8 ps (run eco14-base), since the clock nets and every other net took new routes.
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-set changed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    set iterms [$net getITerms]
-    if {![llength $iterms]} continue
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-    incr changed
+proc pin_count {net} {
+    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
-puts "USR eco: $changed unwired nets marked for global routing"
+global_route -start_incremental
+
+# Mark every unwired net for new guides
+# A net that the repair session created has no guide, and the incremental router ignores it when
+# one of its pins is taken off and on again: the routed base and final revision of run eco14 kept
+# 105 and 172 such nets without a wire, and the router reported no marker. Each of them is built
+# again here as a new net with the same pins, which the router then takes as new.
+set changed 0
+set rebuilt 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [pin_count $net] < 2} continue
+    if {[llength [$net getGuides]]} {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr changed
+        continue
+    }
+    set name [$net getName]
+    set type [$net getSigType]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    $net rename ${name}_old
+    set copy [odb::dbNet_create $block $name]
+    $copy setSigType $type
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $copy
+    }
+    foreach bterm $bterms {
+        $bterm disconnect
+        $bterm connect $copy
+    }
+    odb::dbNet_destroy $net
+    incr rebuilt
+}
+puts "USR eco: $changed unwired nets marked for global routing, $rebuilt new nets built again"
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+
+# Stop on a net without a guide
+set unguided {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [pin_count $net] >= 2 && ![llength [$net getGuides]] && [$net getWire] eq "NULL"} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided]} {
+    error "USR eco: [llength $unguided] nets without a guide, first [lrange $unguided 0 9]"
+}
 
 # Route every net again in detail
 # The detailed router takes up every regular net again however few have changed. Left with their
@@ -77,6 +116,18 @@ if {[file exists $reports/${stage}_drc.rpt]} {
     close $file
 }
 puts "USR eco: $markers router markers left"
+
+# Stop on a net without a wire
+set unrouted {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [pin_count $net] >= 2 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "USR eco: [llength $unrouted] nets without a wire after routing, first [lrange $unrouted 0 9]"
+}
+puts "USR eco: every net of two pins or more has a wire"
 
 # Fill every row
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -106,6 +106,13 @@ $(FLOW_BUILD)/%/eco2_repaired.odb: $(FLOW_BUILD)/%/eco.odb $(FLOW_ROOT)/flow/eco
 $(FLOW_BUILD)/%/eco2.odb: $(FLOW_BUILD)/%/eco2_repaired.odb $(FLOW_ROOT)/flow/eco_route.tcl
 	export USR_ECO_ROUND=2; $(call flow_stage,$*,eco_route)
 
+# Third round, on the routes of the second
+$(FLOW_BUILD)/%/eco3_repaired.odb: $(FLOW_BUILD)/%/eco2.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/scan_ends.tcl $(FLOW_ROOT)/flow/scan_reorder.tcl $(FLOW_ROOT)/flow/clock_split.tcl $(FLOW_ROOT)/flow/clock_repeaters.tcl
+	export USR_ECO_ROUND=3; $(call flow_stage,$*,eco)
+
+$(FLOW_BUILD)/%/eco3.odb: $(FLOW_BUILD)/%/eco3_repaired.odb $(FLOW_ROOT)/flow/eco_route.tcl
+	export USR_ECO_ROUND=3; $(call flow_stage,$*,eco_route)
+
 # The final stage reads the ECO stage's database. On the routed base of run pass14 the stage took
 # setup from -38.5 to -21.9 ps, hold at FF from -5.7 to 0.0 ps and the scan chain ends within the
 # port register skew limit, without a router marker (run eco14-base). USR_ECO=0 leaves the stage
