@@ -35,7 +35,7 @@ flow_orfs = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.m
 flow_env = USR_ROOT=$(FLOW_ROOT) USR_REV=$(1) USR_BUILD=$(FLOW_BUILD)/$(1) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 USR_VT="L R SL" \
 	USR_CORE_WIDTH=$(USR_CORE_WIDTH) USR_CTX_SLICES='$(USR_CTX_SLICES)' USR_GPL_TIMING=$(USR_GPL_TIMING) USR_GPL_ROUTABILITY=$(USR_GPL_ROUTABILITY) USR_PDN_CHECK=$(USR_PDN_CHECK) \
-	USR_FINAL_INPUT=$(FLOW_FINAL_INPUT)
+	USR_FINAL_INPUT=$(call final_input_or_route,$(1))
 
 flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_env,$(1)) bash -o pipefail -c \
 	'openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/$(2).tcl 2>&1 | tee $(FLOW_BUILD)/$(1)/logs/$(2).log'
@@ -113,14 +113,19 @@ $(FLOW_BUILD)/%/eco3_repaired.odb: $(FLOW_BUILD)/%/eco2.odb $(FLOW_ROOT)/flow/ec
 $(FLOW_BUILD)/%/eco3.odb: $(FLOW_BUILD)/%/eco3_repaired.odb $(FLOW_ROOT)/flow/eco_route.tcl
 	export USR_ECO_ROUND=3; $(call flow_stage,$*,eco_route)
 
-# The final stage reads the ECO stage's database. On the routed base of run pass14 the stage took
-# setup from -38.5 to -21.9 ps, hold at FF from -5.7 to 0.0 ps and the scan chain ends within the
-# port register skew limit, without a router marker (run eco14-base). USR_ECO=0 leaves the stage
-# out, and the final stage then reads the routed database, as runs pass6 to pass14 did.
-USR_ECO ?= 1
-FLOW_FINAL_INPUT = $(if $(filter 2,$(USR_ECO)),eco2,$(if $(filter 1,$(USR_ECO)),eco,route))
+# The final stage reads the last ECO round's database
+# Each round repairs on the extracted routes of the one before. The base takes three rounds, since
+# its second round added clock repeaters whose nets were routed only from the mended routing session
+# on, and the final revision two (run eco15). USR_ECO sets the rounds of both revisions; 0 leaves
+# the stage out, and the final stage then reads the routed database, as runs pass6 to pass14 did.
+USR_ECO_base ?= 3
+USR_ECO_fcs ?= 2
+eco_rounds = $(if $(USR_ECO),$(USR_ECO),$(USR_ECO_$(1)))
+final_input = $(if $(filter 1 2 3,$(call eco_rounds,$(1))),$(word $(call eco_rounds,$(1)),eco eco2 eco3))
+final_input_or_route = $(if $(call final_input,$(1)),$(call final_input,$(1)),route)
 
-$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$(FLOW_FINAL_INPUT).odb $(FLOW_ROOT)/flow/final.tcl
+.SECONDEXPANSION:
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$$(call final_input_or_route,$$*).odb $(FLOW_ROOT)/flow/final.tcl
 	$(call flow_stage,$*,final)
 
 # GDS

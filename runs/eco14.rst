@@ -218,3 +218,20 @@ Timed on            sign-off        sign-off
 
 A second round of the stage on both routed databases follows in run
 eco15.
+
+Nets left without wires
+-----------------------
+
+Both routed databases of this run are incomplete. A net that the repair
+session creates, such as the output of a new hold or rebuffer cell, has no
+global route, and the routing session's mark (one pin taken off and on
+again) did not bring it into the incremental global route. Such a net got
+no guide, so the detailed router did not route it and counted no marker.
+The second round's first extraction found 105 multi-pin nets without a
+wire in the routed base and 172 in the routed final revision. The final
+stage and the sign-off of slack, clocks and electrical timed them with no
+wire, so every figure above is optimistic on those nets, and neither
+database can pass LVS. The sign-off's LVS, routing and DRC checks were not
+run on them. Commit ``7a90a5b`` builds such nets again inside the
+incremental window, and the routing session now stops on a multi-pin net
+without a guide or a wire (run eco15).

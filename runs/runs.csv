@@ -117,5 +117,5 @@ pass14-fcs-routed,2026-12-26,ef5c83c (flow of 6ef5bd2),fcs,routed,-70.2,-2.3,-15
 eco14-base-repair,2026-12-26,a1da206 (routed base of pass14; RTL of ef5c83c),base,ECO repair,0.7,0.0,1.3,,,,,4 scan chain ends moved near the mean clock (16 pins); every violating endpoint repaired with a 2 ps margin and hold with 3 ps; 153 cells new or resized; 260 nets unwired; no incremental global routing (GRT-0703 with it); 23 min and 8.5 GB at 6 threads
 eco14-fcs-repair,2026-12-26,a1da206 (routed final revision of pass14; RTL of ef5c83c),fcs,ECO repair,-8.4,-0.1,1.7,,,,,1 scan chain end moved (4 pins); 532 cells new or resized; 182 nets unwired; 23 min and 9.2 GB at 6 threads
 eco14-base-newgr,2026-12-26,a1da206 (routed base of pass14; RTL of ef5c83c),base,ECO routed,-23.6,-0.4,-27.8,0,0,,,every net given a new global route then routed in detail: 0 markers (1 h 1 min at 11 threads; 31.6 GB); final stage: hold -4.7 ps at SS and -27.8 ps at FF on scan paths behind rerouted gated clocks; scan chain ends within the port skew limit (30.3 ps)
-eco14-base,2026-12-26,627fd69 (routed base of pass14; RTL of ef5c83c),base,ECO routed,-21.9,-0.5,0.0,0,0,,,new guides for the 1357 unwired nets alone then every net routed in detail: 0 markers and 0 antenna violations (59 min at 11 threads; 29.8 GB); final stage: hold +4.7 ps at SS and 0.0 ps at FF; every interface within the port skew limit (scan chain ends 23.8 ps at SS and 25.2 ps at FF); worst setup the packer open flag into its write-back data through a 112.7 ps BUFx4f placement buffer; clocks check (run on its own): port register skew passes
-eco14-fcs,2026-12-26,627fd69 (routed final revision of pass14; RTL of ef5c83c),fcs,ECO routed,-56.0,-0.48,-1.2,0,0,,,new guides for the 1133 unwired nets alone then every net routed in detail: 0 markers and 0 antenna violations (1 h 11 min at 10 threads; 31.8 GB); sign-off of slack clocks and electrical: setup -56.0 ps on 74 endpoints (output FIFO read position through a fanout-16 placement buffer); hold -1.2 ps func and -3.2 ps shift at FF on one scan path between codeword counters; hold at SS and TT and port register skew pass; 10 slew pins at SS
+eco14-base,2026-12-26,627fd69 (routed base of pass14; RTL of ef5c83c),base,ECO routed,-21.9,-0.5,0.0,0,0,,,new guides for the 1357 unwired nets alone then every net routed in detail: 0 markers and 0 antenna violations (59 min at 11 threads; 29.8 GB); final stage: hold +4.7 ps at SS and 0.0 ps at FF; every interface within the port skew limit (scan chain ends 23.8 ps at SS and 25.2 ps at FF); worst setup the packer open flag into its write-back data through a 112.7 ps BUFx4f placement buffer; clocks check (run on its own): port register skew passes; 105 multi-pin nets that the repair created left without a wire (no guide); the timing is optimistic on them and LVS cannot pass
+eco14-fcs,2026-12-26,627fd69 (routed final revision of pass14; RTL of ef5c83c),fcs,ECO routed,-56.0,-0.48,-1.2,0,0,,,new guides for the 1133 unwired nets alone then every net routed in detail: 0 markers and 0 antenna violations (1 h 11 min at 10 threads; 31.8 GB); sign-off of slack clocks and electrical: setup -56.0 ps on 74 endpoints (output FIFO read position through a fanout-16 placement buffer); hold -1.2 ps func and -3.2 ps shift at FF on one scan path between codeword counters; hold at SS and TT and port register skew pass; 10 slew pins at SS; 172 multi-pin nets that the repair created left without a wire (no guide); the timing is optimistic on them and LVS cannot pass
