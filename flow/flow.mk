@@ -114,10 +114,10 @@ $(FLOW_BUILD)/%/eco3.odb: $(FLOW_BUILD)/%/eco3_repaired.odb $(FLOW_ROOT)/flow/ec
 	export USR_ECO_ROUND=3; $(call flow_stage,$*,eco_route)
 
 # The final stage reads the last ECO round's database
-# Each round repairs on the extracted routes of the one before. The base takes three rounds, since
-# its second round added clock repeaters whose nets were routed only from the mended routing session
-# on, and the final revision two (run eco15). USR_ECO sets the rounds of both revisions; 0 leaves
-# the stage out, and the final stage then reads the routed database, as runs pass6 to pass14 did.
+# Each round repairs on the extracted routes of the one before. The databases of run eco15 took
+# three rounds on the base and two on the final revision, and a rebuild takes as many. USR_ECO sets
+# the rounds of both revisions; 0 leaves the stage out, and the final stage then reads the routed
+# database, as runs pass6 to pass14 did.
 USR_ECO_base ?= 3
 USR_ECO_fcs ?= 2
 eco_rounds = $(if $(USR_ECO),$(USR_ECO),$(USR_ECO_$(1)))
@@ -199,7 +199,7 @@ flow-place-%: $(FLOW_BUILD)/%/placed.odb ;
 flow-cts-%: $(FLOW_BUILD)/%/cts.odb ;
 flow-skewed-%: $(FLOW_BUILD)/%/global_skewed.odb ;
 flow-routed-%: $(FLOW_BUILD)/%/route.odb ;
-flow-eco-%: $(FLOW_BUILD)/%/eco.odb ;
+flow-eco-%: $(FLOW_BUILD)/%/$$(call final_input_or_route,$$*).odb ;
 flow-final-%: $(FLOW_BUILD)/%/final.odb ;
 flow-gds-%: $(FLOW_BUILD)/%/final.gds ;
 

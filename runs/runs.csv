@@ -119,3 +119,6 @@ eco14-fcs-repair,2026-12-26,a1da206 (routed final revision of pass14; RTL of ef5
 eco14-base-newgr,2026-12-26,a1da206 (routed base of pass14; RTL of ef5c83c),base,ECO routed,-23.6,-0.4,-27.8,0,0,,,every net given a new global route then routed in detail: 0 markers (1 h 1 min at 11 threads; 31.6 GB); final stage: hold -4.7 ps at SS and -27.8 ps at FF on scan paths behind rerouted gated clocks; scan chain ends within the port skew limit (30.3 ps)
 eco14-base,2026-12-26,627fd69 (routed base of pass14; RTL of ef5c83c),base,ECO routed,-21.9,-0.5,0.0,0,0,,,new guides for the 1357 unwired nets alone then every net routed in detail: 0 markers and 0 antenna violations (59 min at 11 threads; 29.8 GB); final stage: hold +4.7 ps at SS and 0.0 ps at FF; every interface within the port skew limit (scan chain ends 23.8 ps at SS and 25.2 ps at FF); worst setup the packer open flag into its write-back data through a 112.7 ps BUFx4f placement buffer; clocks check (run on its own): port register skew passes; 105 multi-pin nets that the repair created left without a wire (no guide); the timing is optimistic on them and LVS cannot pass
 eco14-fcs,2026-12-26,627fd69 (routed final revision of pass14; RTL of ef5c83c),fcs,ECO routed,-56.0,-0.48,-1.2,0,0,,,new guides for the 1133 unwired nets alone then every net routed in detail: 0 markers and 0 antenna violations (1 h 11 min at 10 threads; 31.8 GB); sign-off of slack clocks and electrical: setup -56.0 ps on 74 endpoints (output FIFO read position through a fanout-16 placement buffer); hold -1.2 ps func and -3.2 ps shift at FF on one scan path between codeword counters; hold at SS and TT and port register skew pass; 10 slew pins at SS; 172 multi-pin nets that the repair created left without a wire (no guide); the timing is optimistic on them and LVS cannot pass
+eco15-fcs,2026-12-26,ff287e0 repair and 7a90a5b route (routed final revision of eco14; RTL of ef5c83c),fcs,ECO routed,-60.2,-0.29,1.3,0,0,,57.2%,second ECO round: repair on the extracted routes with placement estimates for the 172 unrouted nets; link input pins buffered where hold repair stopped; route with 240 nets built again for new guides: 0 markers and every net of two pins or more wired (1 h 20 min at 10 threads; 33.2 GB); sign-off of slack and electrical: setup -60.2 ps on 52 endpoints (output FIFO load flag into read positions through a NAND2x2 of 209.8 ps); hold passes in mission mode at every corner and misses by 0.5 ps at FF in shift mode on 3 link inputs; slew 10 pins at FF only; port skew within by the project script; views read back within 1.07 ps; clocks check not ended
+eco15-base-round2,2026-12-26,1060191 repair and route (routed base of eco14; RTL of ef5c83c),base,ECO routed,-25.7,-0.5,-42.5,0,0,,,second ECO round: clock repeaters on the gated clock nets of g_cw[4] g_cw[31] g_cw[38]; route left the repeaters and 164 more nets without a wire (no guide) so the final-stage figures do not describe a routed block
+eco15-base,2026-12-26,7a90a5b (routed base of eco15-base-round2; RTL of ef5c83c),base,ECO routed,-12.1,-0.2,-0.8,0,0,,,third ECO round on the estimates of the 170 unrouted nets with clock wires estimated on M5: repair -2.8 ps estimate; route with 195 nets built again: 0 markers and every net of two pins or more wired (57 min at 11 threads; 30.8 GB); final stage: hold +9.8 ps at SS and -0.8 ps at FF on 2 link inputs; gated clock nets within the slew limit but 25 signal pins over at SS up to 0.452 ns (flow timer); port skew within by the project script; sign-off not ended

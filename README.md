@@ -8,7 +8,7 @@ them to the packet buffer on a 256-bit AXI4-Stream. It is one flat ASAP7 block
 at 1.125 GHz with 18 SRAM macros, built in two revisions from one source tree:
 `base`, and `fcs`, which adds an Ethernet FCS check on every packet PDU.
 
-![Base revision of the mended RTL after the ECO stage, routed in detail (run eco14-base)](runs/eco14-base-routed.png)
+![Final revision of the mended RTL after its second ECO round, routed in detail (run eco15-fcs)](runs/eco15-fcs-routed.png)
 
 **The block is not signed off.** Both revisions of the mended RTL (commit
 `ef5c83c`, section RTL freeze) were laid out from synthesis and routed in
@@ -16,52 +16,34 @@ detail without a marker on the flow of commit `6ef5bd2` (run `pass14`,
 `runs/pass14.rst`). The full `signoff run --record` gives SIGNOFF FAIL for
 both. On each, 24 checks pass, among them bench, equivalence, gate
 simulation, rtl, crossings, DRC, LVS, routing, grid, IR drop (at most
-1.38%) and power. Slack, clocks, electrical and goals miss:
+1.38%) and power. Slack, clocks, electrical and goals miss: setup by 38.5
+and 70.2 ps at SS, hold by up to 15.9 ps at FF, scan chain ends up to
+79.9 ps from the mean clock arrival (limit 44.4 ps), 14 and 9 slew pins,
+and the sustained rate (below).
 
-- Setup misses by 38.5 ps at SS on 146 endpoints (base) and by 70.2 ps on
-  167 (final revision). The same databases read -2.6 and -16.0 ps on their
-  global routes.
-- Hold misses by 5.7 and 13.9 ps at FF in mission mode and by 7.7 and
-  15.9 ps in shift mode, at codeword counter registers, and by up to 5.1 ps
-  at SS and TT on scan paths between counters.
-- Codeword counter registers at the ends of scan chains sit up to 79.9 ps
-  from the mean clock arrival, against the 44.4 ps port register skew limit.
-- 14 and 9 pins are over the slew limit at SS.
-- The sustained rate goal misses (below).
+The ECO stage repairs a routed database on its extracted routes and routes
+it again in detail, with new guides for the repaired nets and the routing
+stage's guides for the rest. Its first round (run `eco14`,
+`runs/eco14.rst`) moved the late scan chain ends, and `signoff run --only
+slack,clocks,electrical` then passed the port register skew on both
+revisions and read setup at -21.9 ps (base) and -56.0 ps (final revision).
+Those routed databases are incomplete, however: 105 and 172 nets that the
+repair had created got no guide and no wire, and the router counted no
+marker. Their figures are optimistic on those nets, and they cannot pass
+LVS. Commit `7a90a5b` mends the routing session, which now stops on a
+multi-pin net without a guide or a wire.
 
-The verdicts are FAIL rather than OPEN because some of these items were not
-yet in `signoff/pending` when the runs were made, and some rows no longer
-had a miss under them. `signoff/pending` lists every miss of both runs; the
-base's slack and slew rows are rewritten from run `eco14-base` (below).
-The routed final revision's cells also fill 57.2% of the free core, against
-the 52% target.
+Run `eco15` (`runs/eco15.rst`, flow of commits `1060191` to `7a90a5b`)
+takes both revisions through further rounds, with clock repeaters on the
+gated clock nets that broke the slew limit, placement estimates for the
+nets that a round reconnects, and hold repair under the shift constraints:
 
-The ECO stage (commits `a1da206` and `627fd69`, run `eco14`,
-`runs/eco14.rst`) has now run to a routed database on the base. It moves
-the scan chain ends that sat late onto registers near the mean clock
-arrival, repairs setup and hold on the extracted routes, and routes the
-block again in detail from the routing stage's guides, with new guides for
-the repaired nets alone. The routed base then has no router marker or
-antenna violation, and the final stage reads (flow's timer, run
-`eco14-base`):
+- Final revision, second round (run `eco15-fcs`): every net of two pins or more has a wire, without a router marker. The sign-off of slack and electrical reads setup at -60.2 ps on 52 endpoints (-0.29 ns), on one class of path from the output FIFO's load flag into its read position registers, where two BUFx24 repair buffers drive a NAND2x2 of 209.8 ps; the next endpoints miss by 25.1 ps. Hold passes at every corner in mission mode, and three link inputs miss by up to 0.5 ps at FF in shift mode. Slew passes at SS and TT, with 10 pins over at FF by up to 9.4 ps. The project's script reads every interface within the port register skew limit; the sign-off's clocks check had not ended.
+- Base, second and third rounds (run `eco15-base`): the second round put repeaters on the gated clock nets of three codeword counters, and its route left them and 164 more nets without a wire, before the mend. The third round repaired on their estimates and routed every net, without a marker. The final stage reads setup at -12.1 ps at SS (TNS -0.2 ns), and hold at +9.8 ps at SS and -0.8 ps at FF in mission mode (flow's timer). The gated clock nets are within the slew limit, but 25 signal pins are now over it at SS, up to 0.452 ns (flow's timer). The sign-off of this database was started and did not end before these figures were written.
 
-- setup -21.9 ps at SS (TNS -0.5 ns), against -38.5 ps before the stage;
-  the worst path is the packer's open flag into its write-back data, whose
-  new wires the repair had timed from placement;
-- hold +4.7 ps at SS and 0.0 ps at FF, against -5.7 ps at FF;
-- every interface within the port register skew limit, the scan chain ends
-  at 23.8 ps at SS and 25.2 ps at FF, against 50.1 and 64.3 ps.
-
-`signoff run --only slack,clocks,electrical` on this database (run
-`eco14-base`) confirms the setup figure: -21.9 ps at SS on 78 endpoints,
--0.49 ns in all. Hold passes at every corner in mission mode, and in shift
-mode misses by 2.0 ps at FF on 6 link input port registers. Slew is over
-on 9 pins at SS, the gated clock subtree roots behind two codeword counter
-gates; the clock gate enables that were over in run `pass14` now pass.
-The clocks check of that run had not ended when these figures were written.
-
-The final revision's repair reads -8.4 ps of setup and +1.7 ps of hold on its
-estimate; its route has not reached a database yet.
+`signoff/pending` lists every known miss. Its slack and slew rows give the
+sign-off figures of run `eco15-fcs` for the final revision and run `eco14-base` for the base, whose routed database kept 105 nets without a wire. The routed final revision's cells also
+fill 57.2% of the free core (run `pass14`), against the 52% target.
 
 The sustained rate misses in two cases (bench run `workload` of commit
 `9452c8b`, RTL of `ef5c83c`, both revisions alike):
@@ -178,7 +160,11 @@ target checks of the routed databases ran with commit `0a879ab`. Run
 stage's repair and trial routes of it (`runs/eco-base.rst`). Run `eco14`
 takes both routed databases of run `pass14` through the ECO stage of commits
 `a1da206` and `627fd69`, and the base on through the final stage
-(`runs/eco14.rst`). Runs `pass3` and `pass4` are the frozen RTL
+(`runs/eco14.rst`); its routed databases kept 105 and 172 nets without a
+wire. Run `eco15` takes the final revision through a second round and the
+base through a second and third, on the flow of commits `1060191` to
+`7a90a5b`, whose routing session leaves no net without a wire
+(`runs/eco15.rst`). Runs `pass3` and `pass4` are the frozen RTL
 (`runs/pass3.rst`, `runs/pass4.rst`).
 
 | Target | Requirement | Result | Run |
@@ -188,21 +174,21 @@ takes both routed databases of run `pass14` through the ECO stage of commits
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each, 6.7 and 6.8 s of simulation (RTL of `ef5c83c`, bench of `9452c8b`) | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 18 of 20, final 30 of 30 and 18 of 20 (CI of `3f5397d`). The base's new control survivor, `cut_now` stuck at 0 in the logic of `nx_pdu`, was proved equivalent in the CI of `0b997aa` and left undecided in this one, which ran beside two layout jobs; the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | base 98.3% and 98.2%, final 99.3% and 99.4% (CI of `3f5397d`) | `signoff run --only coverage` |
-| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | mended RTL after the ECO stage, routed (final stage, flow's timer): base -21.9 ps, TNS -0.5 ns (`eco14-base`). Routed (sign-off): base -38.5 ps on 146 endpoints, -1.1 ns in all; final revision -70.2 ps on 167 endpoints, -2.3 ns. On the global routes after the skew stage (flow's timer): base -2.6 ps, final -16.0 ps. Earlier routed bases: -35.8 ps (RTL of `3082cfc`), -57.4 ps (RTL of `a41de9c`), -255.0 ps and final -366.2 ps (RTL of `2c41ef6`) | `eco14`, `pass14`, `pass13`, `pass11`, `pass6` |
-| Hold | 8 ps uncertainty | mended RTL after the ECO stage, routed (final stage, flow's timer): base +4.7 ps at SS and 0.0 ps at FF in mission mode (`eco14-base`). Routed (sign-off): base -5.7 ps at FF in mission mode (14 endpoints) and -7.7 ps in shift mode (64), on codeword counter sums into their count registers, and -0.1 and -2.1 ps at SS on one scan path between two counters; final revision -13.9 and -15.9 ps at FF (22 and 32 endpoints) on the same class, and up to -5.1 ps at SS and TT on scan paths between counters | `eco14`, `pass14` |
+| Core clock | 888.889 ps at SS, 25 ps setup uncertainty | mended RTL after the ECO stage, routed with every net wired: final revision -60.2 ps on 52 endpoints, -0.29 ns in all (sign-off, `eco15-fcs`, two rounds); base -12.1 ps, TNS -0.2 ns (final stage, flow's timer, `eco15-base`, three rounds). Run `eco14` read -21.9 and -56.0 ps with 105 and 172 nets left unrouted. Routed before the ECO stage (sign-off): base -38.5 ps on 146 endpoints, -1.1 ns in all; final revision -70.2 ps on 167 endpoints, -2.3 ns. On the global routes after the skew stage (flow's timer): base -2.6 ps, final -16.0 ps. Earlier routed bases: -35.8 ps (RTL of `3082cfc`), -57.4 ps (RTL of `a41de9c`), -255.0 ps and final -366.2 ps (RTL of `2c41ef6`) | `eco15`, `eco14`, `pass14`, `pass13`, `pass11`, `pass6` |
+| Hold | 8 ps uncertainty | mended RTL after the ECO stage, routed with every net wired: the final revision passes at every corner in mission mode and misses by 0.5 ps at FF in shift mode on 3 link inputs (sign-off, `eco15-fcs`); the base reads +9.8 ps at SS and -0.8 ps at FF in mission mode, on 2 link inputs (final stage and a timing session on it, flow's timer, `eco15-base`). Routed before the ECO stage (sign-off): base -5.7 ps at FF in mission mode (14 endpoints) and -7.7 ps in shift mode (64), on codeword counter sums into their count registers; final revision -13.9 and -15.9 ps at FF (22 and 32 endpoints) on the same class, and up to -5.1 ps at SS and TT on scan paths between counters | `eco15`, `pass14` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
-| Port register skew | 5% of the period (44.4 ps) | after the ECO stage, which moves late scan chain ends, the routed base reads every interface within the limit, the scan chain ends at 23.8 ps at SS and 25.2 ps at FF (project's script on the final stage, `eco14-base`). Routed (sign-off): base 50.1 ps at SS, 55.5 ps at TT and 64.3 ps at FF, on codeword counter registers behind their clock gates that head chain 4 and end chain 0 (1 and 2 of 643 port registers); final revision 79.9 ps at SS at the counter register that ends chain 1 (1 of 645). The project's script traces the chain ends since commit `ff6d990` and reads the routed base of `pass14` as the sign-off does (50.1 and 64.3 ps) | `eco14`, `pass14` |
+| Port register skew | 5% of the period (44.4 ps) | after the ECO stage, which moves late scan chain ends, the sign-off passes the port register skew on both routed revisions of run `eco14` (with their unrouted nets). On the complete routes of run `eco15` the project's script reads every interface within the limit, the scan chain ends at 29.9 ps (final revision) and 25.2 ps (base) at SS, and 26.0 and 26.3 ps at FF; the sign-off's clocks check had not ended on them. Routed before the ECO stage (sign-off): base 50.1 ps at SS, 55.5 ps at TT and 64.3 ps at FF, on codeword counter registers behind their clock gates that head chain 4 and end chain 0; final revision 79.9 ps at SS at the counter register that ends chain 1. The project's script traces the chain ends since commit `ff6d990` | `eco15`, `eco14`, `pass14` |
 | Utilization | 52% final, about 48% base | routed (target check on `final.odb`): final revision 57.2% (miss; 51.8% placed), base 49.8% (44.2% placed) | `pass14` |
 | Outline | 1.4:1, long west and east edges | 233.982 by 327.510 um core | `place-234` |
 | Same outline, pins and macros | script finds every final pin and macro at the base's place | 750 pins and 18 macros matched; the check fails on copies with one pin moved, one macro turned, and both (`tests/outline/outline_negative.sh`, `runs/outline-check.rst`); `make signoff` compares the routed databases | `place-234`, `outline-check` |
 | SLVT | at most 25% of cells | routed (target check on `final.odb`): base 19.4% of 172,852 cells, final revision 19.0% of 200,475 | `pass14` |
 | Size | about 50,000 instances (the requirements' estimate); corrected to 160,000 synthesized cells for the final revision, buffers and ties aside, with the lock's ceiling of 320,000 (sign-off bar 1.5 times that) | the sign-off's size check counts 128,754 (base) and 156,768 (final) synthesized cells, buffers and ties aside, and passes both; placed: base 160,276, final 190,414 cells | `pass8` |
 | Scan | 16 chains, no chain mixes clocks | 16 chains shifted bit-exact through the routed netlists of both revisions | `pass14`, `make scan-sim` |
-| Routing | M2 to M7, no overflow | both revisions of the mended RTL routed in detail without a marker (base 8 iterations in 50 min, final revision 8 in 60 min, at 11 threads, peaks 27.2 and 28.0 GB); the sign-off's routing check passes on both | `pass14` |
+| Routing | M2 to M7, no overflow | both revisions of the mended RTL routed in detail without a marker (base 8 iterations in 50 min, final revision 8 in 60 min, at 11 threads, peaks 27.2 and 28.0 GB); the sign-off's routing check passes on both (`pass14`). After the ECO stage every net of two pins or more has a wire on both revisions, without a marker (`eco15`: 57 and 80 min, 30.8 and 33.2 GB); the routes of run `eco14` had left 105 and 172 nets that the repair created without a wire, which the router did not count | `eco15`, `eco14`, `pass14` |
 | Sign-off run, base | `signoff run` in full, with `--record` | routed base of the mended RTL: SIGNOFF FAIL. Pass: lock, design, size, structure, placement, bench, equiv, coverage, crossings, lvs, rtl, gatesim, grid, drc, macros, power, mutants, parasitics, corners, exceptions, constrained, sdc, ir, routing. Open: electrical, goals. Fail: slack and clocks, on items that were not yet listed or no longer missed (now in `signoff/pending`). N/A: antenna (the kit has no antenna rules), levels, faults, rebuilt, frozen; record wrote 31 figures to `runs/signoff.csv` | `pass14-base` |
 | Sign-off run, final | `signoff run` in full, with `--record` | routed final revision of the mended RTL: SIGNOFF FAIL. Pass: lock, size, design, structure, bench, coverage, equiv, crossings, grid, rtl, gatesim, placement, drc, mutants, lvs, power, macros, parasitics, corners, exceptions, constrained, sdc, ir, routing. Open: goals. Fail: slack, clocks and electrical, on items that were not yet listed or no longer missed (now in `signoff/pending`). N/A: antenna, levels, faults, rebuilt, frozen; record wrote 31 figures to `runs/signoff.csv` | `pass14-fcs` |
 | Structure, crossings, equivalence | no unlisted constant, unread input or second driver; every crossing listed; routed netlist equal to synthesis | all pass on both routed revisions; crossings pass with the reset copies listed as scheme `other` (taken on their reason, not verified by the check) | `pass14` |
-| Slew | Liberty and SDC limits | routed (sign-off): base 14 pins over at SS and 7 at TT and FF (worst 0.356 ns against 0.32 ns), on the gated clock nets of two codeword counters and four clock gate enables; final revision 9 at SS and 8 at TT and FF (worst 0.366 ns), on the loads of one placement buffer | `pass14` |
+| Slew | Liberty and SDC limits | final revision after two ECO rounds (sign-off, `eco15-fcs`): passes at SS and TT, 10 pins over at FF (worst 0.329 ns). Base after three rounds (flow's timer, `eco15-base`): the repeaters of the second round take the gated clock nets that were over (0.365 ns at SS in run `eco14-base`) to 0.136 ns at most, but 25 signal pins are now over at SS, up to 0.452 ns, on the loads of nets that the third round's repair timed from their estimate. Routed before the ECO stage (sign-off): base 14 pins over at SS, final revision 9 | `eco15`, `eco14`, `pass14` |
 | Clock slew | 60 ps at TT | both routed revisions of the mended RTL: every clock pin within 60 ps at TT (sign-off), where the routed databases of run `pass6` had 1,058 and 1,216 pins over (up to 201.5 ps); every macro clock pin now has a buffer of its own | `pass14`, `pass6` |
 | DRC | no rule beyond a stock block's | every judged rule passes on both routed revisions (159 of 792 windows) | `pass14` |
 | Power | sign-off on the workload | passes on both routed revisions: base 183.7 mW, final revision 195.7 mW (estimates: the macros count only their Liberty and stated power), on the activity of the workload run before commit `4ab521e` added its faulty-segment windows | `pass14` |
@@ -236,38 +222,11 @@ Closed:
   sign-off's size check passes both revisions.
 
 Open (also in `signoff/pending`):
-- Setup: the routed base of run `pass14` misses by 38.5 ps at SS on 146
-  endpoints and the final revision by 70.2 ps on 167 (sign-off). The base's
-  worst path is a context group's read-flow select, which a BUFx10 drives
-  over a long net into both banks' write data; the final revision's worst
-  runs from the packer's open flag through single-drive cells into its
-  write-back data. After the ECO stage the base reads -21.9 ps (flow's
-  timer, run `eco14-base`), on the packer's open flag, whose new wires the
-  repair had timed from placement; a second round of the stage on that
-  database has not been run. The final revision's repair reads -8.4 ps on
-  its estimate.
-- Hold: on the routed databases of run `pass14` the codeword counter sums
-  into their count registers miss by 5.7 ps (base) and 13.9 ps (final
-  revision) at FF in mission mode, and by 7.7 and 15.9 ps in shift mode; a
-  few scan paths between codeword counters, whose gated clocks differ, miss
-  by up to 5.1 ps at SS and TT. After the ECO stage the base reads +4.7 ps
-  at SS and 0.0 ps at FF (flow's timer); TT is not loaded in the flow.
-- Clocks: on the routed databases of run `pass14`, codeword counter
-  registers at the ends of scan chains sit 50.1 to 64.3 ps (base, chains 0
-  and 4) and up to 79.9 ps (final revision, chain 1) from the mean clock
-  arrival, against the 44.4 ps port register skew limit, since the sign-off
-  takes the scan ports as ports in mission mode. The ECO stage moves them
-  (run `eco14`), and the routed base then reads 25.2 ps at most. The clock
-  tree misses the specification's targets of 450 ps insertion delay (about
-  620 ps at SS on the routed base) and 15 ps between a clock gate's
-  registers and the ungated mean.
-- Slew: 14 pins on the base and 9 on the final revision over the 0.32 ns
-  limit at SS, on two gated clock nets and some clock gate enables (base)
-  and the loads of one placement buffer (final revision). The gated clock
-  nets are the subtree roots behind two codeword counter gates, whose root
-  buffers drive them at 356 and 353 ps; taking those buffers to BUFx16f
-  left 347.5 and 343.7 ps, since the wire dominates, so the ECO stage does
-  not do it (run `eco14`).
+- Setup: after the ECO stage, with every net routed, the final revision misses by 60.2 ps at SS on 52 endpoints (sign-off, run `eco15-fcs`), on one class from the output FIFO's load flag into its read position registers, where two BUFx24 repair buffers drive a NAND2x2 of 209.8 ps; the next endpoints miss by 25.1 ps. The base reads -12.1 ps on the frame walker's PDU position and slot records (flow's timer, run `eco15-base`). Each round's repair times the nets it changes from their placement, and the routes came out 9 ps (base) and 62 ps (final revision) slower than its estimate.
+- Hold: the final revision misses by 0.5 ps at FF in shift mode on 3 link inputs, whose setup slack at SS (31 to 33 ps) cannot take the ECO stage's BUFx2; mission mode passes at every corner (sign-off, run `eco15-fcs`). The base reads -0.8 ps at FF in mission mode on 2 link inputs of the same kind (flow's timer, run `eco15-base`). TT is not loaded in the flow.
+- Clocks: on the complete routes of run `eco15` the project's script reads every interface within the port register skew limit; the sign-off's clocks check has not ended on them (it passed on the routes of run `eco14`). The clock tree misses the specification's targets of 450 ps insertion delay (about 620 ps at SS on the routed base) and 15 ps between a clock gate's registers and the ungated mean.
+- Slew: the final revision has 10 pins over the 0.32 ns limit at FF, and passes at SS and TT (sign-off, run `eco15-fcs`). On the base the clock repeaters take the two gated clock nets that were over to 0.136 ns at most, but 25 signal pins are now over at SS, up to 0.452 ns (flow's timer, run `eco15-base`).
+- The base after three ECO rounds (run `eco15-base`) has not been judged by the sign-off; `signoff/pending` still gives its rows from run `eco14-base`, whose routed database kept 105 nets without a wire. Neither revision's ECO database has been judged by the full `signoff run --record`, so DRC, LVS and the other layout checks have not run on them.
 - Utilization: the routed final revision fills 57.2% of the free core
   against the 52% that set the outline; it placed at 51.8%.
 - Sustained rate: one-beat grants whose consecutive grants share a context
@@ -320,7 +279,7 @@ needs Debian's `rumur`.
 | `make bench REV=base` | the testbench of one revision under `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (outside CI) |
-| `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-skewed-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; the ECO stage repairs in one session and routes in another, and the final stage reads the ECO stage's database unless `USR_ECO=0` leaves the stage out) |
+| `make flow-place-base` | the flow of one revision through detailed placement (`flow-cts-`, `flow-skewed-`, `flow-routed-`, `flow-eco-`, `flow-final-`, `flow-gds-` go further; the ECO stage repairs in one session and routes in another, three rounds on the base and two on the final revision, and the final stage reads the last round's database; `USR_ECO=N` sets the rounds, 0 to 3) |
 | `make scan-sim REV=base` | shifts every scan chain of the routed netlist (`SCAN_SIM_STAGE=cts` for the database after the clock tree) |
 | `make xcheck REV=base` | four-state check of the control outputs after reset |
 | `make views REV=base` | hand-off views of one revision, then their read-back against the block at each corner |
