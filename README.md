@@ -126,11 +126,9 @@ Commit `24ddd0d` removes `usr_fifo`, which no module instantiated.
 ## Targets and results
 
 Figures come from the runs named beside them (records and the run table in
-`runs/`). Bench figures are from the bench of commit `9452c8b`, run with
-`signoff run --only lock,design,bench` on each revision. Mutant and coverage
-figures are from the RTL and bench of commit `3f5397d`, run with
-`signoff run --only lock,design,bench,mutants,coverage` on each revision in
-CI, and have not been run on the bench of `9452c8b`. Run `pass6` is the RTL
+`runs/`). Bench, mutant and coverage figures are from the bench of commit
+`9452c8b`, run with `signoff run --only lock,design,bench,mutants,coverage`
+on each revision in the CI of commit `bd6da07`. Run `pass6` is the RTL
 of commit `2c41ef6` on the flow of commit `d7b702c`, built from synthesis through detailed routing, GDS, views
 and the full sign-off for both revisions (`runs/pass6.rst`). Run `hcs-base`
 is the RTL of commit `a41de9c`, placed on the same flow. Run `pass7-base` is
@@ -172,8 +170,8 @@ base through a second and third, on the flow of commits `1060191` to
 | Sustained rate | one beat per cycle, `link_stall_cycles` 0 | misses: 4,498 cycles without a credit (RTL of `ef5c83c`, bench of `9452c8b`, both revisions). One-beat grants whose consecutive grants share a context bank run at 0.566 beats per cycle for flows 0, 4, ..., 252 in turn (4,000 grants, 3,071 cycles without a credit) and at 0.974 for 64 random flows in turn (108 cycles). Grants of faulty segments, 64 of one codeword in each window, with flows whose bank changes every grant: erased 0.315, 0.667, 1.000 and 1.000 beats per cycle at 1, 2, 4 and 10 beats; header error 0.333, 0.667, 1.000 and 1.000; sequence gap 0.250, 0.400, 0.571 and 0.769 (1,163 cycles without a credit in all). Every pointer mismatch fails the entry check: 24, 16 and 12 grants a window run at 0.457, 0.529 and 0.741 beats per cycle at 2, 4 and 10 beats (156 cycles without a credit in all); one-beat grants with a pointer mismatch and SID mismatches are not measured. The rate holds for good segments that pass their entry check, while consecutive one-beat grants fall in different banks (flow index bits 1:0): the realistic workload, one-beat grants whose bank changes every grant, two-beat grants in one bank and the 33/79-byte carry case stall 0 cycles | bench `workload`, `bank_stress`, `two_beat_56`; pending row `usr:goals:bench_link_stall_cycles` |
 | Erasure resume | resume at the next pointer field | checked per frame | bench `erasure`, `core_reset` |
 | Testbench | every run passes | base 16 of 16, fcs 16 of 16 items, 12 runs each, 6.7 and 6.8 s of simulation (RTL of `ef5c83c`, bench of `9452c8b`) | `make bench` |
-| Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 18 of 20, final 30 of 30 and 18 of 20 (CI of `3f5397d`). The base's new control survivor, `cut_now` stuck at 0 in the logic of `nx_pdu`, was proved equivalent in the CI of `0b997aa` and left undecided in this one, which ran beside two layout jobs; the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | base 98.3% and 98.2%, final 99.3% and 99.4% (CI of `3f5397d`) | `signoff run --only coverage` |
+| Mutants | 85% of 30, 70% of 20 control | base 29 of 30 and 18 of 20, final 30 of 30 and 18 of 20 (CI of `bd6da07`). On both revisions the control survivors are `cut_now` stuck at 0 in the logic of `nx_pdu`, which the CI of `0b997aa` had proved equivalent, and `next_at_head` stuck at 0 in the logic of `own_dist`; the survivors are discussed in the Verification section of `doc/plan.rst` | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | base 98.3% and 98.2%, final 99.3% and 99.4% (CI of `bd6da07`) | `signoff run --only coverage` |
 | Core clock | 888.889 ps at SS, 25 ps setup uncertainty | mended RTL after the ECO stage, routed with every net wired: final revision -60.2 ps on 52 endpoints, -0.29 ns in all (sign-off, `eco15-fcs`, two rounds); base -12.1 ps, TNS -0.2 ns (final stage, flow's timer, `eco15-base`, three rounds). Run `eco14` read -21.9 and -56.0 ps with 105 and 172 nets left unrouted. Routed before the ECO stage (sign-off): base -38.5 ps on 146 endpoints, -1.1 ns in all; final revision -70.2 ps on 167 endpoints, -2.3 ns. On the global routes after the skew stage (flow's timer): base -2.6 ps, final -16.0 ps. Earlier routed bases: -35.8 ps (RTL of `3082cfc`), -57.4 ps (RTL of `a41de9c`), -255.0 ps and final -366.2 ps (RTL of `2c41ef6`) | `eco15`, `eco14`, `pass14`, `pass13`, `pass11`, `pass6` |
 | Hold | 8 ps uncertainty | mended RTL after the ECO stage, routed with every net wired: the final revision passes at every corner in mission mode and misses by 0.5 ps at FF in shift mode on 3 link inputs (sign-off, `eco15-fcs`); the base reads +9.8 ps at SS and -0.8 ps at FF in mission mode, on 2 link inputs (final stage and a timing session on it, flow's timer, `eco15-base`). Routed before the ECO stage (sign-off): base -5.7 ps at FF in mission mode (14 endpoints) and -7.7 ps in shift mode (64), on codeword counter sums into their count registers; final revision -13.9 and -15.9 ps at FF (22 and 32 endpoints) on the same class, and up to -5.1 ps at SS and TT on scan paths between counters | `eco15`, `pass14` |
 | Port budgets | 578 ps west, 356 ps east, 2.0 ns south | constrained with `at_mean_arrival`; early sign-off passes sdc, constrained and exceptions | `make ci` |
